@@ -1,0 +1,579 @@
+Bintulu-PPG interface
+=====================
+
+This note specifies what is seen at the ports and registers of ``ppg_top`` and
+of the lane partition ``ppg_lane``, fully enough to write a testbench and a
+reference model from it. Where two requests can meet on one register or
+resource, the outcome is given, or it is stated that the order is free.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 1.1667 GHz core clock from the chip PLL
+   * - ``clk_axi_out``
+     - out
+     - 1
+     -
+     - ``clk_axi`` (``clk_core`` divided by two) forwarded to the management fabric
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk_core`` logic, the register fields and both sides of every lane
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - async
+     - reset of the AXI channel state only
+   * - ``rst_wclk0_n`` to ``rst_wclk3_n``
+     - in
+     - 1 each
+     - async
+     - reset of lane K (both sides of its elastic buffer and its datapath)
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_axi``
+     - AXI4-Lite write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``clk_axi``
+     - AXI4-Lite write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``clk_axi``
+     - AXI4-Lite write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_axi``
+     - AXI4-Lite read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``clk_axi``
+     - AXI4-Lite read data
+   * - ``trigger_in``
+     - in
+     - 1
+     - ``clk_core``
+     - starts an armed run
+   * - ``marker_out``
+     - out
+     - 1
+     - ``clk_core``
+     - one-cycle pulse each time replay passes the loop start
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - static
+     - scan shift enable, and test mode (bypasses the clock divider)
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - 20 each
+     - scan clock
+     - chains 0 to 3 are the top's, chains 4+4K to 7+4K are lane K's
+   * - ``tx_wclk0`` to ``tx_wclk3``
+     - in
+     - 1 each
+     -
+     - lane K's word clock from DAC K, 1.1667 GHz, unknown phase
+   * - ``tx_fclk0`` to ``tx_fclk3``
+     - out
+     - 1 each
+     -
+     - lane K's forwarded clock, which the DAC uses on its falling edge
+   * - ``tx_data0[671:0]`` to ``tx_data3[671:0]``
+     - out
+     - 672 each
+     - ``tx_fclkK``
+     - lane K's 96 DAC codes of 7 bits; symbol ``s`` is ``tx_dataK[7s+6:7s]``
+
+The AXI4-Lite slave has no ``AxPROT`` and no ``AxCACHE`` inputs; the fabric's
+values are not used. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
+
+Lane ports
+----------
+
+``ppg_lane`` has one parameter, ``FIR_TAPS`` (3 to 5, default 4, set in
+``rtl/common/ppg_defines.vh``). The top instantiates the lanes without a
+parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - write side of the elastic buffer and the input register
+   * - ``rst_core_n``, ``rst_wclk_n``
+     - in
+     - 1 each
+     - async
+     - the two resets; each is synchronized into both sides of the lane
+   * - ``pat_data[191:0]``, ``pat_run``, ``pat_first``
+     - in
+     - 194
+     - ``clk_core``
+     - broadcast word and its sideband, from the top's broadcast register
+   * - ``cfg_poly[2:0]``, ``cfg_seed[30:0]``, ``cfg_source[1:0]``,
+       ``cfg_level[1:0]``, ``cfg_invert``, ``cfg_gray``, ``cfg_precode``,
+       ``cfg_sweep``, ``cfg_rotate[6:0]``, ``cfg_step[6:0]``,
+       ``cfg_coef[6*FIR_TAPS-1:0]``, ``cfg_adjust``
+     - in
+     -
+     - quasi-static
+     - configuration fields, captured only into shadow registers
+   * - ``cfg_update``
+     - in
+     - 1
+     - ``clk_axi``
+     - update toggle
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``tx_wclk``
+     - acknowledge toggle
+   * - ``sts_ready``
+     - out
+     - 1
+     - ``tx_wclk``
+     - the ``tx_wclk`` side is out of both resets and has reloaded its shadow registers
+   * - ``sts_waiting``, ``sts_slip``, ``sts_distance[2:0]``
+     - out
+     - 5
+     - ``tx_wclk``
+     - status, quasi-static
+   * - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     -
+     - scan clock
+     - the lane's four chains
+   * - ``tx_wclk``
+     - in
+     - 1
+     -
+     - word clock
+   * - ``tx_fclk``
+     - out
+     - 1
+     -
+     - forwarded clock
+   * - ``tx_data[671:0]``
+     - out
+     - 672
+     - ``tx_fclk``
+     - DAC codes
+
+``cfg_coef`` holds tap ``t`` in bits ``[6t+5:6t]``: tap 0 is the pre-cursor,
+tap 1 the main cursor and taps 2 and up the post-cursors.
+
+Clocks and resets
+-----------------
+
+``clk_axi`` is ``clk_core`` divided by two on the block, rising with a rising
+edge of ``clk_core``. With ``scan_mode`` high the divider is bypassed and
+``clk_axi`` is ``clk_core``. ``clk_axi_out`` is ``clk_axi`` at the port, and
+the AXI inputs and outputs are timed against it.
+
+Every reset port is active low. Its assertion acts within three cycles of the
+clock of each domain it resets, and its release is seen after three cycles of
+that clock (a two-flop synchronizer and one plain register, so that both
+edges of every functional reset are launched by the clock). A reset must be
+held low for at least 16 cycles of each clock it is synchronized into, with
+all clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it clears
+     - What it keeps
+   * - ``rst_core_n``
+     - run control (running, armed), replay, the seed jump engine, seeds
+       valid, ``SEED1`` to ``SEED3``, every register field and update bit,
+       the staging registers, both sides of every lane (lanes go idle and
+       show waiting for run)
+     - AXI channel state, pattern-store contents
+   * - ``rst_axi_n``
+     - AXI channel state (handshakes, the response in progress)
+     - every register field, run state, store, lanes
+   * - ``rst_wclkK_n``
+     - lane K: both sides of its elastic buffer, its datapath, its shadow
+       and active configuration, slip and distance status
+     - everything else, including lane K's register fields
+   * - all together
+     - everything above
+     - pattern-store contents
+
+While the synchronized ``rst_axi_n`` or ``rst_core_n`` is asserted,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access that was
+accepted and has not completed when ``rst_core_n`` is asserted completes with
+SLVERR once ``rst_core_n`` has been released and synchronized, so that every
+accepted access gets exactly one response. A pattern-store write that such a
+reset interrupts leaves the addressed store word unspecified (it may hold the
+old word, the new word or a mix of the two); other store words are unchanged.
+An access that ``rst_axi_n`` interrupts gets no response, because the fabric
+on the same reset drops it too; a store access or command already passed to
+the ``clk_core`` logic still completes there.
+
+After the release of ``rst_core_n`` or of its own ``rst_wclk_n``, a lane loads
+its shadow registers once from its ``cfg_*`` inputs and sets ``cfg_ack`` equal
+to its synchronized ``cfg_update``. Only then does it raise ``sts_ready``. The
+register file treats a lane whose synchronized ``sts_ready`` is low as not
+ready, so the lane's active configuration never depends on how many updates
+were made before a reset.
+
+Register map
+------------
+
+Addresses are byte addresses on ``axi_awaddr`` and ``axi_araddr``; bits [1:0]
+are ignored. Every access is a full 32-bit word: a write whose ``axi_wstrb``
+is not ``4'hF`` gets SLVERR and changes nothing. A read or write of an address
+not listed gets SLVERR. A write to a read-only register gets SLVERR. Reserved
+bits read as zero and are ignored on write. Command registers read as zero.
+A write that gets SLVERR changes nothing. All fields reset with
+``rst_core_n``.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x5050_4700 + FIR_TAPS``
+     - identification
+   * - ``0x004``
+     - ``RUN_CMD``
+     - WO
+     - 0
+     - [0] start, [1] arm, [2] stop; exactly one bit must be set
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] running, [1] armed, [2] jump busy, [3] seeds valid
+   * - ``0x00C``
+     - ``POLY``
+     - RW
+     - 0
+     - [2:0] polynomial: 0 PRBS7, 1 PRBS9, 2 PRBS13, 3 PRBS15, 4 PRBS31
+   * - ``0x010``
+     - ``SEED0``
+     - RW
+     - 1
+     - [30:0] lane 0 seed, and the start state of the seed jump
+   * - ``0x014``, ``0x018``, ``0x01C``
+     - ``OFFSET1`` to ``OFFSET3``
+     - RW
+     - 0
+     - [31:0] offset of lane K ahead of lane 0, in bits
+   * - ``0x020``
+     - ``JUMP``
+     - WO
+     - 0
+     - [0] must be 1: starts a seed jump
+   * - ``0x024``, ``0x028``, ``0x02C``
+     - ``SEED1`` to ``SEED3``
+     - RO
+     - 1
+     - [30:0] lane K seed computed by the last jump
+   * - ``0x030``
+     - ``LOOP_START``
+     - RW
+     - 0
+     - [9:0] first word address of the replay loop
+   * - ``0x034``
+     - ``LOOP_END``
+     - RW
+     - 0
+     - [9:0] last word address of the replay loop
+   * - ``0x040`` to ``0x054``
+     - ``STAGE0`` to ``STAGE5``
+     - RW
+     - 0
+     - staging word: ``STAGEn`` holds store-word bits ``[32n+31:32n]``
+   * - ``0x058``
+     - ``STORE_CMD``
+     - WO
+     - 0
+     - [9:0] word address, [31] 1 write, 0 read
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Lane K's registers are at ``0x100 + 0x40*K``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``+0x00``
+     - ``LANE_CFG``
+     - RW
+     - ``0x20``
+     - [1:0] source (0 PRBS, 1 pattern store, 2 constant), [3:2] constant
+       level, [4] invert, [5] Gray coding, [6] precoding, [7] sweep,
+       [8] one-word adjustment
+   * - ``+0x04``
+     - ``ROTATE``
+     - RW
+     - 0
+     - [6:0] static rotation, or start of the sweep, 0 to 95 symbols
+   * - ``+0x08``
+     - ``STEP``
+     - RW
+     - 0
+     - [6:0] sweep step per word, 0 to 95 symbols
+   * - ``+0x0C``
+     - ``COEF``
+     - RW
+     - ``0x400``
+     - [5:0] pre-cursor, [11:6] main, [17:12] post-cursor 1,
+       [23:18] post-cursor 2, [29:24] post-cursor 3, each signed; fields of
+       taps beyond ``FIR_TAPS`` read as zero
+   * - ``+0x10``
+     - ``UPDATE``
+     - RW
+     - 0
+     - [0] update bit; writing its complement requests an update
+   * - ``+0x14``
+     - ``LANE_STATUS``
+     - RO
+     -
+     - [0] update pending, [1] not ready, [2] waiting for run, [3] slip,
+       [6:4] start distance
+
+Refused writes
+~~~~~~~~~~~~~~
+
+A write that meets any condition in its row gets SLVERR and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Refused when
+   * - ``RUN_CMD``
+     - not exactly one command bit set; start or arm while running, armed or
+       jump busy
+   * - ``POLY``
+     - value above 4; jump busy
+   * - ``SEED0``
+     - value zero in the low N bits, where N is the length of the polynomial
+       in ``POLY``; jump busy
+   * - ``OFFSET1`` to ``OFFSET3``
+     - jump busy
+   * - ``JUMP``
+     - bit 0 not set; running, armed, jump busy, or any lane's update pending
+   * - ``LOOP_START``, ``LOOP_END``
+     - running or armed
+   * - ``STORE_CMD``
+     - running or armed
+   * - ``LANE_CFG``
+     - source 3; lane K's update pending or lane K not ready
+   * - ``ROTATE``, ``STEP``
+     - value above 95; lane K's update pending or lane K not ready
+   * - ``COEF``
+     - lane K's update pending or lane K not ready
+   * - ``UPDATE`` (a write that changes the bit)
+     - lane K's update pending or not ready; jump busy; the lane's seed
+       (``SEED0`` for lane 0, ``SEEDK`` otherwise) is zero in the low N bits;
+       for lanes 1 to 3, seeds not valid
+
+A write of ``UPDATE`` with the bit unchanged is accepted and does nothing.
+
+Any accepted write of ``POLY``, ``SEED0`` or ``OFFSET1`` to ``OFFSET3``
+clears seeds valid, so seeds computed for another polynomial, start state or
+offset are never loaded. A jump sets seeds valid when it ends.
+
+Outcomes where requests meet
+----------------------------
+
+* Store access against replay and trigger. Store accesses and loop-register
+  writes are refused while running or armed. ``STORE_CMD``'s write response is
+  returned only after the word is in the SRAMs (write) or in the staging
+  registers (read). The slave handles one write at a time, so a start or an
+  arm is never accepted while a store write is on its way to the SRAMs, and
+  ``trigger_in`` can only act on a store that is settled.
+* Store read against a read of the staging registers. While a store access is
+  in flight, ``axi_arready`` stays low, so a read of ``STAGEn`` returns the
+  word before or after the whole access, never a mix.
+* Read and write of one register at once. The AXI read and write channels are
+  independent. When a read and a write of the same register are accepted in
+  the same ``clk_axi`` cycle, the order is free: the read returns the value
+  before or after the write.
+* Configuration update against a run. Fields reach the lane only through its
+  shadow registers. Polynomial, seed, source, constant level, Gray coding,
+  precoding, sweep, rotation, step and the one-word adjustment take effect at
+  the next word marked first. Inversion and the coefficients take effect at a
+  word boundary within one word after the shadow load, and every later word
+  uses them.
+* Seed jump against an update. A jump is refused while any lane update is
+  pending, and an update is refused while a jump is busy. The engine writes
+  ``SEED1`` to ``SEED3`` together in the cycle it ends.
+* Start against trigger. ``trigger_in`` high at a ``clk_core`` edge starts a
+  run only while armed; arming then clears. Start and arm are refused while a
+  run is armed or active, so the two never meet.
+* Stop. Stop ends a run or clears an arm. It is always accepted. After a stop
+  the broadcast words carry ``run`` low, and every lane emits the idle code
+  from the first such word on.
+
+Pattern store and replay
+------------------------
+
+The store holds 1,024 words of 192 bits in twelve 256x64 SRAMs. Address bits
+[9:8] select bank 0 to 3 and bits [7:0] the row. Column ``c`` (0 to 2) of a
+bank holds word bits ``[64c+63:64c]``. The SRAMs are not reset.
+
+A run replays the words from ``LOOP_START`` upwards, one per ``clk_core``
+cycle, and wraps from ``LOOP_END`` back to ``LOOP_START``. Addresses count
+modulo 1,024, so a loop may wrap through address 0, and the loop length is
+``(LOOP_END - LOOP_START) mod 1024 + 1``. The first word of a run is marked
+``first``; every word of a run carries ``run`` high. Outside a run the
+broadcast word is zero with ``run`` and ``first`` low.
+
+``marker_out`` is high for exactly one ``clk_core`` cycle each time the
+broadcast registers hold the word from ``LOOP_START``, including the first
+word of the run.
+
+Seed jump
+---------
+
+The seed of lane K (1 to 3) is the PRBS state reached from ``SEED0`` after
+``OFFSETK`` single-bit steps of the polynomial in ``POLY``, so lane K's bit
+sequence is lane 0's advanced by ``OFFSETK`` bits. State bits at and above the
+polynomial's length are zero in the result. A jump takes about 1,100
+``clk_core`` cycles; software polls ``STATUS`` for jump busy to fall.
+
+Lane datapath
+-------------
+
+The lane's output is defined word by word. A run's words reach lane K in
+broadcast order, ``w_0`` (marked first), ``w_1``, and so on.
+
+PRBS. For a polynomial of length N the bit sequence ``x[t]`` follows
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``POLY``
+     - Polynomial
+     - Recurrence
+   * - 0
+     - x^7 + x^6 + 1
+     - ``x[t] = x[t-7] ^ x[t-6]``
+   * - 1
+     - x^9 + x^5 + 1
+     - ``x[t] = x[t-9] ^ x[t-5]``
+   * - 2
+     - x^13 + x^12 + x^2 + x + 1
+     - ``x[t] = x[t-13] ^ x[t-12] ^ x[t-2] ^ x[t-1]``
+   * - 3
+     - x^15 + x^14 + 1
+     - ``x[t] = x[t-15] ^ x[t-14]``
+   * - 4
+     - x^31 + x^28 + 1
+     - ``x[t] = x[t-31] ^ x[t-28]``
+
+The state before a word is ``S[k] = x[t0-1-k]`` for k = 0 to N-1, where
+``t0`` is the time of the word's first bit. The seed is loaded as the state
+before ``w_0``; seed bits at and above N are ignored. Word ``i`` carries bits
+``b[j] = x[t0+j]``, j = 0 to 191, and the next word continues the sequence.
+
+Symbols. Symbol ``s`` (0 to 95, symbol 0 first in time) of a word takes the
+bit pair ``p = {b[2s], b[2s+1]}``, the even bit being the MSB. For the pattern
+store source, ``b[j]`` is bit j of the store word. For the constant source,
+every ``p`` is the constant level field.
+
+Mapper, in this order:
+
+#. Gray coding when enabled: ``p`` 00, 01, 11, 10 gives level 0, 1, 2, 3.
+   Otherwise the level is ``p`` as a binary number.
+#. Precoding when enabled: ``P_s = (L_s - P_{s-1}) mod 4``, carried from
+   symbol 95 of one word to symbol 0 of the next. ``P_{-1}`` is 0 before the
+   word marked first.
+#. Inversion when enabled: level ``L`` becomes ``3 - L``.
+
+Rotator. The mapped symbols of a run form one stream ``m[n]``, where
+``n = 96 i + s``. Symbols before ``w_0`` are level 0. Word ``i`` of the
+rotator's output has symbol ``s`` equal to ``m[96 i + s - r_i]``. Without
+sweep ``r_i`` is ``ROTATE`` for every word. With sweep ``r_0`` is ``ROTATE``
+and ``r_{i+1} = (r_i + STEP) mod 96``.
+
+FIR. Each output symbol ``y[n]`` of the rotator has amplitude
+``a[n] = 2 y[n] - 3``. With the signed coefficients ``c_pre``, ``c_main`` and
+``c_post1`` up to ``c_post(FIR_TAPS-2)``,
+
+``z[n] = c_pre a[n+1] + c_main a[n] + sum over j of c_postj a[n-j]``
+
+Rotator outputs before ``w_0`` count as level 0 (amplitude -3). The DAC code
+of symbol ``n`` is ``z[n] + 64``, limited to 0 and 127.
+
+Idle. Words with ``run`` low enter the datapath as level 0 symbols, so the
+pre-cursor of a run's last symbol sees amplitude -3. Every output word whose
+input word has ``run`` low is the idle code, 64 in every symbol. After a
+reset of either side, the lane sends the idle code and shows waiting for run
+until it reads a word marked first.
+
+Latency. The output register holds word ``i``'s codes 9 ``tx_wclk`` cycles
+after the elastic buffer's read register holds word ``i``, or 10 with the
+one-word adjustment.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer holds four words of 194 bits. The write side writes one word every
+``clk_core`` cycle once it is out of reset. The read side starts at the first
+``tx_wclk`` edge at which the synchronized write pointer shows a word written,
+reading that word; from then on it reads one word each cycle. Reads therefore
+trail writes by two or three words. The start distance is the synchronized
+write pointer minus the read pointer one cycle after the start; it is shown
+in ``LANE_STATUS`` and every later cycle is compared with it. A distance
+outside the start value plus or minus one sets the sticky slip bit, which a
+word marked first or a reset of either side clears.
+
+Because ``tx_wclk``'s phase is unknown, a lane whose ``tx_wclk`` edge falls
+just before a ``clk_core`` edge can start one word later than a lane whose
+edge falls just after it. The one-word adjustment (``LANE_CFG`` bit 8) delays
+the lane's output by one word from the next word marked first on. It does not
+restart the buffer, so the buffer is not sampled again.
+
+Throughput
+----------
+
+Each lane emits 96 symbols every ``tx_wclk`` cycle. The workload run of the
+testbench prints ``FIGURE symbols_per_wclk N``, with N the lowest count over
+the four lanes.

@@ -192,7 +192,9 @@ Clocks and resets
 -----------------
 
 ``clk_axi`` is ``clk_core`` divided by two on the block, rising with a rising
-edge of ``clk_core``. With ``scan_mode`` high the divider is bypassed and
+edge of ``clk_core``. The divider runs through every reset, except that it
+holds ``clk_axi`` low for one extra ``clk_core`` cycle as ``rst_core_n`` is
+released, so that its phase is known. With ``scan_mode`` high the divider is bypassed and
 ``clk_axi`` is ``clk_core``. ``clk_axi_out`` is ``clk_axi`` at the port, and
 the AXI inputs and outputs are timed against it.
 
@@ -409,15 +411,23 @@ A write that meets any condition in its row gets SLVERR and changes nothing.
    * - ``COEF``
      - lane K's update pending or lane K not ready
    * - ``UPDATE`` (a write that changes the bit)
-     - lane K's update pending or not ready; jump busy; the lane's seed
-       (``SEED0`` for lane 0, ``SEEDK`` otherwise) is zero in the low N bits;
-       for lanes 1 to 3, seeds not valid
+     - lane K's update pending or not ready; jump busy; and, when lane K's
+       source is PRBS, the lane's seed (``SEED0`` for lane 0, ``SEEDK``
+       otherwise) is zero in the low N bits, or, for lanes 1 to 3, seeds are
+       not valid
 
 A write of ``UPDATE`` with the bit unchanged is accepted and does nothing.
 
 Any accepted write of ``POLY``, ``SEED0`` or ``OFFSET1`` to ``OFFSET3``
 clears seeds valid, so seeds computed for another polynomial, start state or
 offset are never loaded. A jump sets seeds valid when it ends.
+
+The polynomial and the seed that lane K receives are copied into lane K's own
+registers when its ``UPDATE`` write is accepted. Its other fields can't change
+while its update is pending or while it is not ready. So every ``cfg_*`` input
+of a lane is stable from the update toggle until the lane has acknowledged it,
+and a later write of ``POLY``, ``SEED0`` or a jump never reaches a lane
+without an update.
 
 Outcomes where requests meet
 ----------------------------
@@ -447,9 +457,11 @@ Outcomes where requests meet
 * Start against trigger. ``trigger_in`` high at a ``clk_core`` edge starts a
   run only while armed; arming then clears. Start and arm are refused while a
   run is armed or active, so the two never meet.
-* Stop. Stop ends a run or clears an arm. It is always accepted. After a stop
-  the broadcast words carry ``run`` low, and every lane emits the idle code
-  from the first such word on.
+* Stop. Stop ends a run or clears an arm. It is always accepted. Words
+  already read from the SRAMs when the stop acts (at most three) are still
+  broadcast with ``run`` high; after them the broadcast words carry ``run``
+  low, and every lane emits the idle code from the first such word on. A stop
+  in the same cycle as a trigger wins.
 
 Pattern store and replay
 ------------------------
@@ -467,7 +479,8 @@ broadcast word is zero with ``run`` and ``first`` low.
 
 ``marker_out`` is high for exactly one ``clk_core`` cycle each time the
 broadcast registers hold the word from ``LOOP_START``, including the first
-word of the run.
+word of the run. The first word reaches the broadcast registers a fixed number
+of ``clk_core`` cycles after the start command or the trigger.
 
 Seed jump
 ---------
@@ -475,7 +488,7 @@ Seed jump
 The seed of lane K (1 to 3) is the PRBS state reached from ``SEED0`` after
 ``OFFSETK`` single-bit steps of the polynomial in ``POLY``, so lane K's bit
 sequence is lane 0's advanced by ``OFFSETK`` bits. State bits at and above the
-polynomial's length are zero in the result. A jump takes about 1,100
+polynomial's length are zero in the result. A jump takes about 1,000
 ``clk_core`` cycles; software polls ``STATUS`` for jump busy to fall.
 
 Lane datapath

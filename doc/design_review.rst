@@ -1,0 +1,201 @@
+Bintulu-PPG design review
+=========================
+
+The plan was reviewed before design work by engineers who had no part in it
+and who read only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets, and reported only faults they could show
+with a failing case. The plan was then fixed. A second review of the
+specification, made the same way, found the cases S1 to S5.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Word ``first`` is written at one ``clk_core`` edge. ``tx_wclk0`` rises
+       17 ps before it and ``tx_wclk1`` 20 ps after it, so lane 1's
+       synchronizer sees the pointer one edge earlier, so on DAC edges 37 ps
+       apart lane 0 sends word e and lane 1 word e+1, with lane 1's PRBS
+       192 bits off its offset.
+     - high
+     - Each lane reports its start distance, and a per-lane one-word
+       adjustment acts at the next word marked ``first``. Detecting which lane
+       is late is reopened by S1.
+     - Bench run with two lanes' ``tx_wclk`` straddling a ``clk_core`` edge,
+       checking status, the adjustment and the lane offsets
+   * - R2
+     - A ``tx_wclk`` edge within a few ps of a ``clk_core`` edge lets the first
+       synchronizer flop resolve either way, so the synchronized distance
+       alternates between two values and a rule that any change is a slip
+       flags a correct run.
+     - medium
+     - Only a distance outside the start value plus or minus one is a slip.
+     - Long bench run at that phase with no slip, and a run with a phase step
+       of one cycle that sets slip
+   * - R3
+     - A sweep with step 95 from rotation 50 gives 145, which 7 bits truncate
+       to 17 instead of 49. Rotations of 96 to 127 were accepted and select
+       outside the two-word window, and one rotation register read by both
+       shifter stages shifts a word by two amounts at each wrap.
+     - high
+     - Sums in 8 bits with the in-range one kept, SLVERR for a rotation or
+       step above 95, and the rotation pipelined with its word.
+     - Bench sweeps with steps 1, 33 and 95 against the model, and an AXI
+       write of 96 that gets SLVERR and changes nothing
+   * - R4
+     - Two lanes swept with step 1 whose shadow loads are 583 cycles apart
+       start 7 symbols apart, and the precoder carry survives from the last
+       run, so two runs programmed alike differ.
+     - high
+     - The PRBS state, the accumulator (from the static rotation), the
+       precoder carry and the rotator and FIR history all restart on
+       ``first``.
+     - Bench check that two identical runs back to back emit identical words
+       on every lane
+   * - R5
+     - With the trigger armed, a store commit reaches the single-port SRAM in
+       the same ``clk_core`` cycle in which ``trigger_in`` makes replay read
+       the loop start, so the write is lost with OKAY or the first word is
+       wrong. Lowering the loop end below the current address mid-run
+       replays words outside the loop until the address wraps.
+     - high
+     - Store accesses and loop-register writes get SLVERR while armed or
+       running, one store access or run command is in flight at a time, and
+       a commit responds only once its word is in the SRAMs.
+     - Bench cases of a commit and a trigger in the same cycle, and a store
+       write while running that gets SLVERR and leaves the store unchanged
+   * - R6
+     - ``rst_axi_n`` alone reset the update bits, so a lane whose bit was 1
+       saw a toggle and loaded default fields mid-run while the others did
+       not. After ``rst_wclk1_n`` alone the handshake could report a load that
+       never happened.
+     - high
+     - ``rst_axi_n`` resets only the AXI channel state. Fields, update bits
+       and arm reset with ``rst_core_n``, a lane leaving reset reloads its
+       shadows once and aligns its acknowledge, and a lane's registers are
+       refused while it is not ready.
+     - Bench run of each reset alone in mid-traffic, with an access in the
+       first cycle after it ends, checking configuration and lane outputs
+       against the model
+   * - R7
+     - An update toggled during a jump of about 1,100 cycles copies a
+       half-computed seed into lane 2, which then runs at a wrong offset with
+       no error. After ``rst_core_n`` alone a zero seed, the PRBS lock-up
+       state, could be loaded.
+     - high
+     - The engine works in private registers and writes all seeds in one
+       cycle. A jump is refused while armed, running or with an update
+       pending, and an update while a jump is busy. ``rst_core_n`` clears
+       seeds valid.
+     - Bench run attempting an update mid-jump (SLVERR), and seeds checked
+       against the model for offsets 0, 1, period minus one and 2^32-1 on
+       every polynomial
+   * - R8
+     - Changing PRBS31 to PRBS7 mid-run keeps the low 7 state bits, which are
+       all zero about once in 128, and the lane then sends one constant level.
+       A lane reset mid-run was never reseeded.
+     - high
+     - Polynomial, seed, source, precoding and sweep act only at ``first``.
+       After its own reset a lane sends the idle code and shows waiting for
+       run until the next ``first``. A seed that is zero over the polynomial's
+       length is refused.
+     - Bench runs of a mid-run polynomial change (no effect until the next
+       run), a lane reset mid-run (idle code and status) and a zero seed
+       (SLVERR)
+   * - R9
+     - With the clock gate balanced to the output flops, data leaves 54 to
+       66 ps after ``tx_fclk`` at SS, about 70 ps with derate, against
+       +49 ps allowed, so every bit of every lane misses by about 21 ps at SS.
+     - high
+     - A delay after the gate, sized from the first placed lane, centres the
+       offset at SS and FF. The output row has its own sub-tree with about
+       20 ps of skew.
+     - Per-lane window report at SS and FF from the first placed lane on, and
+       sign-off timing of the ``tx_data`` ports at the top
+   * - R10
+     - FIR cells average 0.13 um2, not 0.09, and cell area grows 8 to 24%
+       after synthesis on ASAP7, so the earlier 111 x 56 um lane came to
+       64 to 69% utilization.
+     - high
+     - The area counts the FIR at its cell size and allows 10% for buffers,
+       and the outline is set at RTL freeze from the placed area at 62%.
+     - Utilization script on each placed lane, and the outline recorded at
+       RTL freeze
+   * - R11
+     - 857 - 25.7 - 90 - 42 leaves 700 ps before derate, and with 5% derate a
+       700 ps stage misses by about 46 ps at SS. ``clk_core`` paths from the
+       top into a lane also carry up to 100 ps of skew.
+     - medium
+     - 650 ps per stage inside a partition and 540 ps into a lane, with every
+       top-to-lane path register to register.
+     - Placed timing at SS on both levels, and flat timing across the levels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome and test
+   * - S1
+     - Two lanes that start one word apart report the same start distance,
+       because each measures it against its own sampled pointer. A
+       correction applied by restarting the buffer at the next start samples
+       the pointer again and can land on either side.
+     - high
+     - The adjustment now acts at the next word marked ``first`` and does not
+       restart the buffer. Detection is open, because any per-lane decision
+       against ``clk_core`` has a phase discontinuity and a lane near it
+       cannot be told apart by its start distance.
+     - see note
+   * - S2
+     - After ``rst_core_n`` alone the update bits return to 0 while the lanes
+       keep their acknowledge. A lane with an odd number of earlier updates
+       sees a toggle and loads the reset fields, one with an even number keeps
+       its old configuration.
+     - high
+     - After the release of either reset a lane reloads its shadows and sets
+       its acknowledge to the synchronized update bit, and only then raises
+       ``sts_ready``. The register file treats a lane that is not ready as
+       busy.
+     - see note
+   * - S3
+     - Reset synchronizers ended in their asynchronously cleared flops, so an
+       assertion reached synchronous-reset logic at any point in the cycle,
+       untimed. A register that must survive that reset, such as a field
+       under ``rst_axi_n``, can capture a partial write.
+     - high
+     - Each synchronizer ends in a plain flop, so both edges of every
+       functional reset are launched by the clock and timed.
+     - see note
+   * - S4
+     - Seeds stayed valid after a later write of ``POLY``, ``SEED0`` or an
+       offset, so an update loaded seeds computed for another polynomial or
+       offset (a wrong lane offset), or one that is zero over the new
+       polynomial's length (a PRBS stuck at zero).
+     - high
+     - Any accepted write of ``POLY``, ``SEED0`` or ``OFFSET1`` to ``OFFSET3``
+       clears seeds valid, and every ``UPDATE`` checks that the lane's seed is
+       not zero over the polynomial's length.
+     - see note
+   * - S5
+     - A store access accepted just before ``rst_core_n`` asserts loses its
+       ``clk_core`` side and never gets a response, which hangs the AXI bus.
+     - high
+     - AXI channel state survives ``rst_core_n``, and the interrupted access
+       completes with SLVERR after the release. The addressed store word is
+       then unspecified and the other words are unchanged.
+     - see note

@@ -1,0 +1,195 @@
+include tools/tools.mk
+
+BUILD := build
+LEVELS := ppg_lane ppg_top
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*)))
+CELL_LIBS := $(call corner_libs,SS)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
+
+# Flops without a scan twin, the scan flops themselves (swapped in after the
+# floorplan), clock gates and latches stay out of synthesis. The smallest
+# sizes are barred for pin access, as in the kit's own flow.
+SMALL_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_LIBS := $(CELL_LIBS)
+SYNTH_DONT_USE := DFFHQx4* DFFLQx4* SDF* ICG* DHL* DLL* $(SMALL_CELLS)
+DONT_USE := DFFHQx4* DFFLQx4* ICG* DHL* $(SMALL_CELLS)
+
+# LAYOUT SETTINGS
+# Setup repair aims 20 ps past zero before the clock tree, for the wires and
+# the tree still to come (times in ps).
+MAX_FANOUT := 24
+SETUP_MARGIN := 20
+
+# DESIGN
+RTL_INCLUDES := rtl/common
+COMMON_SOURCES := $(sort $(wildcard rtl/common/*.v rtl/common/*.sv))
+
+ppg_lane_SOURCES ?= $(sort $(wildcard rtl/lane/*.v rtl/lane/*.sv)) $(COMMON_SOURCES)
+ppg_lane_SDC ?= constraints/ppg_lane.func.sdc
+ppg_lane_VIEWS_SDC ?= constraints/ppg_lane.views.sdc
+ppg_lane_CLOCKS := clk_core tx_wclk
+ppg_lane_MACRO_LEFS :=
+ppg_lane_MACRO_LIBS :=
+ppg_lane_SIGNAL_LAYERS := M2-M6
+ppg_lane_CLOCK_LAYERS := M4-M6
+ppg_lane_PLACE_DENSITY := 0.70
+
+ppg_top_SOURCES ?= $(sort $(wildcard rtl/top/*.v rtl/top/*.sv)) $(COMMON_SOURCES)
+ppg_top_SDC ?= constraints/ppg_top.func.sdc
+ppg_top_CLOCKS := clk_core tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3
+LANE_VIEWS := $(BUILD)/ppg_lane/views
+ppg_top_MACRO_LEFS := $(SRAM_LEF) $(LANE_VIEWS)/ppg_lane.lef
+ppg_top_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_slow.lib
+ppg_top_SIGNAL_LAYERS := M2-M7
+ppg_top_CLOCK_LAYERS := M4-M7
+ppg_top_PLACE_DENSITY := 0.50
+
+# STAGES
+# Each stage reads the database of the one before and writes its own. A stage
+# is run again only when the content of one of its inputs changes: the stamp
+# holds their sums and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+layout_env = DESIGN=$(1) FLOW_DIR=flow LEVEL_DIR=flow/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+	CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" SDC_FILE=$($(1)_SDC) \
+	DONT_USE="$(DONT_USE)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
+	PLACE_DENSITY=$($(1)_PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) SETUP_MARGIN=$(SETUP_MARGIN) \
+	RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports
+
+layout_settings = $(DONT_USE) $($(1)_SIGNAL_LAYERS) $($(1)_CLOCK_LAYERS) $($(1)_PLACE_DENSITY) \
+	$(MAX_FANOUT) $(SETUP_MARGIN) $(LAYOUT_CMD)
+
+# $(call layout_stage,LEVEL,STAGE,INPUT,SCRIPT[,MORE SETTINGS])
+define layout_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(call layout_env,$(1)) $(5) STAGE=$(2) STAGE_IN=$(BUILD)/$(1)/$(3) STAGE_OUT=$(BUILD)/$(1)/$(2).odb \
+		$(LAYOUT_CMD) flow/$(4).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/times.txt
+endef
+
+FLOW_COMMON := flow/load.tcl flow/report.tcl
+
+# Databases that the checks read, by default the last
+EQUIVALENCE_STAGE ?= 8_repair
+EARLY_STAGE ?= 8_repair
+
+define level_rules
+$(BUILD)/$(1)/stamps/1_synth: $($(1)_SOURCES) $($(1)_SDC) $($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
+	$$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CMD))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): 1_synth"
+	@start=$$$$(date +%s); \
+	$(call synthesize,$(1)); \
+	echo "1_synth $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/reports/times.txt
+	@cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/synth.v
+	@cat $(BUILD)/$(1)/reports/synth_units.txt
+
+$(BUILD)/$(1)/stamps/2_floorplan: $(BUILD)/$(1)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_rows.tcl \
+		$(wildcard flow/$(1)/outline.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl) $($(1)_SDC) $($(1)_MACRO_LEFS) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/2_floorplan
+	$$(call layout_stage,$(1),2_floorplan,1_synth.v,floorplan)
+
+$(BUILD)/$(1)/stamps/3_scan_swap: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/3_scan_swap.odb: $(BUILD)/$(1)/stamps/3_scan_swap
+	$$(call layout_stage,$(1),3_scan_swap,2_floorplan.odb,scan_swap)
+
+$(BUILD)/$(1)/stamps/4_tapcell: $(BUILD)/$(1)/3_scan_swap.odb $(FLOW_COMMON) flow/tapcell.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/4_tapcell.odb: $(BUILD)/$(1)/stamps/4_tapcell
+	$$(call layout_stage,$(1),4_tapcell,3_scan_swap.odb,tapcell)
+
+$(BUILD)/$(1)/stamps/5_grid: $(BUILD)/$(1)/4_tapcell.odb $(FLOW_COMMON) flow/grid.tcl flow/$(1)/grid.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/5_grid.odb: $(BUILD)/$(1)/stamps/5_grid
+	$$(call layout_stage,$(1),5_grid,4_tapcell.odb,grid)
+
+$(BUILD)/$(1)/stamps/6_place: $(BUILD)/$(1)/5_grid.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/checks.tcl flow/$(1)/bands.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/stamps/6_place
+	$$(call layout_stage,$(1),6_place,5_grid.odb,place)
+
+$(BUILD)/$(1)/stamps/7_scan_stitch: $(BUILD)/$(1)/6_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/scan.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/7_scan_stitch.odb: $(BUILD)/$(1)/stamps/7_scan_stitch
+	$$(call layout_stage,$(1),7_scan_stitch,6_place.odb,scan_stitch)
+
+$(BUILD)/$(1)/stamps/8_repair: $(BUILD)/$(1)/7_scan_stitch.odb $(FLOW_COMMON) flow/repair.tcl flow/checks.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/8_repair.odb: $(BUILD)/$(1)/stamps/8_repair
+	$$(call layout_stage,$(1),8_repair,7_scan_stitch.odb,repair)
+
+$(BUILD)/$(1)/6_place.def: $(BUILD)/$(1)/6_place.odb
+$(BUILD)/$(1)/7_scan_stitch.def: $(BUILD)/$(1)/7_scan_stitch.odb
+$(BUILD)/$(1)/8_repair.def $(BUILD)/$(1)/8_repair.v: $(BUILD)/$(1)/8_repair.odb
+
+.PHONY: $(1) synth-$(1) place-$(1) equivalence-$(1) early-$(1) check-$(1)
+$(1): $(BUILD)/$(1)/8_repair.odb
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+place-$(1): $(BUILD)/$(1)/7_scan_stitch.odb
+
+equivalence-$(1): $(BUILD)/$(1)/$$(EQUIVALENCE_STAGE).odb
+	$$(call equivalence,$(1),$$<)
+
+early-$(1): $(BUILD)/$(1)/$$(EARLY_STAGE).odb
+	$(SIGNOFF_CMD) run signoff/$(1).toml --early $(BUILD)/$(1)/$$(EARLY_STAGE).def
+
+check-$(1): $(BUILD)/$(1)/$$(EARLY_STAGE).odb
+	@$$(call layout_env,$(1)) STAGE_IN=$$< $(LAYOUT_CMD) scripts/check_floorplan.tcl \
+		> $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; status=$$$$?; \
+		grep -v '^read ' $(BUILD)/$(1)/logs/check_floorplan.log | tail -25; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# LANE VIEWS FOR THE TOP
+# One session a corner, so that each timing view keeps its own corner's
+# delays, from constraints without the port drivers, which the top counts
+# itself.
+$(BUILD)/ppg_lane/stamps/9_views: $(BUILD)/ppg_lane/8_repair.odb $(FLOW_COMMON) flow/views.tcl $(ppg_lane_SDC) $(ppg_lane_VIEWS_SDC) FORCE
+	$(call stamp,$(call layout_settings,ppg_lane))
+$(addprefix $(LANE_VIEWS)/ppg_lane,.lef _slow.lib _typical.lib _fast.lib) &: $(BUILD)/ppg_lane/stamps/9_views
+	@mkdir -p $(LANE_VIEWS)
+	$(call layout_stage,ppg_lane,9_views_slow,8_repair.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=slow)
+	$(call layout_stage,ppg_lane,9_views_typical,8_repair.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=typical \
+		CELL_LIBS="$(call corner_libs,TT)")
+	$(call layout_stage,ppg_lane,9_views_fast,8_repair.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=fast \
+		CELL_LIBS="$(call corner_libs,FF)")
+
+# CONTINUOUS INTEGRATION
+# The lane through global placement and scan stitching, then its checks on
+# that database
+ci:
+	$(MAKE) place-ppg_lane
+	$(MAKE) check-ppg_lane equivalence-ppg_lane early-ppg_lane \
+		EQUIVALENCE_STAGE=7_scan_stitch EARLY_STAGE=7_scan_stitch
+
+.DELETE_ON_ERROR:
+.PHONY: all ci clean FORCE
+all: $(LEVELS)
+FORCE:
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

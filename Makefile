@@ -35,6 +35,7 @@ SETUP_MARGIN := 20
 # DESIGN
 RTL_INCLUDES := rtl/common
 COMMON_SOURCES := $(sort $(wildcard rtl/common/*.v rtl/common/*.sv))
+RTL_HEADERS := $(sort $(wildcard rtl/common/*.vh))
 
 ppg_lane_SOURCES ?= $(sort $(wildcard rtl/lane/*.v rtl/lane/*.sv)) $(COMMON_SOURCES)
 ppg_lane_SDC ?= constraints/ppg_lane.func.sdc
@@ -94,7 +95,7 @@ EQUIVALENCE_STAGE ?= 8_repair
 EARLY_STAGE ?= 8_repair
 
 define level_rules
-$(BUILD)/$(1)/stamps/1_synth: $($(1)_SOURCES) $($(1)_SDC) $($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/$(1)/stamps/1_synth: $($(1)_SOURCES) $(RTL_HEADERS) $($(1)_SDC) $($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
 	$$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CMD))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports

@@ -2,6 +2,6 @@
 `ifndef PPG_DEFINES_VH
 `define PPG_DEFINES_VH
 
-`define PPG_FIR_TAPS 4
+`define PPG_FIR_TAPS 3
 
 `endif

@@ -15,6 +15,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_$(1)_nldm_*.lib*)))
 CELL_LIBS := $(call corner_libs,SS)
+FAST_CELL_LIBS := $(call corner_libs,FF)
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
 
@@ -43,6 +44,7 @@ ppg_lane_VIEWS_SDC ?= constraints/ppg_lane.views.sdc
 ppg_lane_CLOCKS := clk_core tx_wclk
 ppg_lane_MACRO_LEFS :=
 ppg_lane_MACRO_LIBS :=
+ppg_lane_FAST_MACRO_LIBS :=
 ppg_lane_SIGNAL_LAYERS := M2-M6
 ppg_lane_CLOCK_LAYERS := M4-M6
 ppg_lane_PLACE_DENSITY := 0.70
@@ -53,6 +55,7 @@ ppg_top_CLOCKS := clk_core tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3
 LANE_VIEWS := $(BUILD)/ppg_lane/views
 ppg_top_MACRO_LEFS := $(SRAM_LEF) $(LANE_VIEWS)/ppg_lane.lef
 ppg_top_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_slow.lib
+ppg_top_FAST_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_fast.lib
 ppg_top_SIGNAL_LAYERS := M2-M7
 ppg_top_CLOCK_LAYERS := M4-M7
 ppg_top_PLACE_DENSITY := 0.50
@@ -142,6 +145,11 @@ $(BUILD)/$(1)/stamps/8_repair: $(BUILD)/$(1)/7_scan_stitch.odb $(FLOW_COMMON) fl
 $(BUILD)/$(1)/8_repair.odb: $(BUILD)/$(1)/stamps/8_repair
 	$$(call layout_stage,$(1),8_repair,7_scan_stitch.odb,repair)
 
+$(BUILD)/$(1)/stamps/9_cts: $(BUILD)/$(1)/8_repair.odb $(FLOW_COMMON) flow/cts.tcl flow/$(1)/clocks.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/stamps/9_cts
+	$$(call layout_stage,$(1),9_cts,8_repair.odb,cts)
+
 $(BUILD)/$(1)/6_place.def: $(BUILD)/$(1)/6_place.odb
 $(BUILD)/$(1)/7_scan_stitch.def: $(BUILD)/$(1)/7_scan_stitch.odb
 $(BUILD)/$(1)/8_repair.def $(BUILD)/$(1)/8_repair.v: $(BUILD)/$(1)/8_repair.odb
@@ -179,13 +187,30 @@ $(addprefix $(LANE_VIEWS)/ppg_lane,.lef _slow.lib _typical.lib _fast.lib) &: $(B
 	$(call layout_stage,ppg_lane,9_views_fast,8_repair.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=fast \
 		CELL_LIBS="$(call corner_libs,FF)")
 
+# DATA WINDOW
+# $(call window,LEVEL,STAGE,PARASITICS): the data window of every forwarded
+# clock on the stage's database, one corner a session
+WINDOW_STAGE ?= final
+window_parasitics = $(if $(filter final 1%_route 1%_eco,$(1)),extracted,$(if $(filter 11_global_route,$(1)),global_routing,placement))
+
+define window
+	@failed=0; for corner in slow fast; do \
+		$(call layout_env,$(1)) FAST_CELL_LIBS="$(FAST_CELL_LIBS)" FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)" \
+		CORNERS=$$corner CLOCK_TREE_BUILT=1 PARASITICS=$(call window_parasitics,$(2)) STAGE=$(2) \
+		STAGE_IN=$(BUILD)/$(1)/$(2).odb $(LAYOUT_CMD) flow/window.tcl > $(BUILD)/$(1)/logs/$(2).window_$$corner.log 2>&1; \
+		[ $$? -eq 0 ] || failed=1; cat $(BUILD)/$(1)/reports/$(2).window_$$corner.txt; \
+	done; exit $$failed
+endef
+
+window-%:
+	$(call window,$*,$(WINDOW_STAGE))
+
 # CONTINUOUS INTEGRATION
-# The lane through global placement and scan stitching, then its checks on
-# that database
+# Sign-off's function checks on both levels, the lane through global placement
+# and scan stitching with its checks, and the top's early sign-off on its
+# synthesized netlist
 ci:
-	$(MAKE) place-ppg_lane
-	$(MAKE) check-ppg_lane equivalence-ppg_lane early-ppg_lane \
-		EQUIVALENCE_STAGE=7_scan_stitch EARLY_STAGE=7_scan_stitch
+	scripts/ci_steps.sh
 
 .DELETE_ON_ERROR:
 .PHONY: all ci clean FORCE

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs each continuous-integration step, keeps going after a failure, and ends
+# with one summary line.
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  $(( $(date +%s) - start )) s"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# SIGN-OFF: FUNCTION
+step function-ppg_lane signoff run signoff/ppg_lane.toml --only lock,design,bench,mutants --out build/signoff/ci-function-ppg_lane
+step function-ppg_top signoff run signoff/ppg_top.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top
+
+# FLOW THROUGH PLACEMENT AND ITS CHECKS
+step place-ppg_lane make place-ppg_lane
+step floorplan-ppg_lane make check-ppg_lane EARLY_STAGE=7_scan_stitch
+step equivalence-ppg_lane make equivalence-ppg_lane EQUIVALENCE_STAGE=7_scan_stitch
+step early-ppg_lane make early-ppg_lane EARLY_STAGE=7_scan_stitch
+step synth-ppg_top make synth-ppg_top
+step early-ppg_top signoff run signoff/ppg_top.toml --early build/ppg_top/1_synth.v --out build/signoff/ci-early-ppg_top
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,82 @@
+include = "signoff/ppg_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ppg_top/synth.v"
+def = "build/ppg_top/final.def"
+gds = "build/ppg_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppg_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "ppg_lane"
+lef = "build/ppg_lane/views/ppg_lane.lef"
+gds = "build/ppg_lane/views/ppg_lane.gds"
+lib = { slow = "build/ppg_lane/views/ppg_lane_slow.lib", typical = "build/ppg_lane/views/ppg_lane_typical.lib", fast = "build/ppg_lane/views/ppg_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["rst_core_n", "rst_axi_n", "rst_wclk*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.215]
+output_ns = [0.0, 0.215]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*cfg_ack", "u_lane*sts_*"]
+reason = "each lane's acknowledge toggle and status, synchronized into clk_axi by the register file"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs*"]
+to = ["u_lane*"]
+reason = "lane fields, seeds and update toggles, which the lane synchronizes and loads into its own shadow registers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_wclk*"]
+to = ["u_lane*"]
+modes = ["func"]
+reason = "asynchronous resets that each lane synchronizes into both of its clocks, checked by the lane's own sign-off"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous resets, synchronized in the top into clk_core and clk_axi"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into the top's four chains after synthesis"

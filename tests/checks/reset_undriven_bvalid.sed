@@ -1,0 +1,1 @@
+s/\.Y(axi_bvalid)/.Y(axi_bvalid_cut)/

@@ -63,10 +63,10 @@ reason = "lane fields, seeds and update toggles, which the lane synchronizes and
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_wclk*"]
+from = ["lane_reset_n", "rst_wclk*"]
 to = ["u_lane*"]
 modes = ["func"]
-reason = "asynchronous resets that each lane synchronizes into both of its clocks, checked by the lane's own sign-off"
+reason = "the lanes' core reset (rst_core_n after the register file's reset, from one clk_core flop) and their own resets, which each lane synchronizes into both of its clocks, checked by the lane's own sign-off"
 
 [[crossing]]
 scheme = "reset"

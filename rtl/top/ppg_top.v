@@ -73,7 +73,8 @@ module ppg_top (
   wire core_reset_n;                    // rst_core_n in clk_core
   wire axi_core_reset_n;                // rst_core_n in clk_axi
   wire axi_reset_n;                     // rst_axi_n in clk_axi
-  wire regs_reset_n;
+  wire control_reset_n;                 // both copies of rst_core_n
+  reg  lane_reset_n;                    // control_reset_n to the lanes
 
   // SLAVE TO REGISTER FILE
   wire        write_exec;
@@ -176,16 +177,24 @@ module ppg_top (
     .rst_out_n (axi_reset_n)
   );
 
-  // The register file also takes the clk_core copy of the reset, which asserts
-  // first, so no handshake toggle cleared in clk_core is read as an answer.
-  assign regs_reset_n = axi_core_reset_n & core_reset_n;
+  // The register file and the clk_core units that read it leave reset together,
+  // on the later of both copies. From X at power-on clk_axi has no edges until
+  // the clk_core copy is released, so the clk_axi copy asserts only then.
+  assign control_reset_n = axi_core_reset_n & core_reset_n;
+
+  // The lanes leave their core reset only after the register file has reset,
+  // so the shadow reload on release reads the reset fields. A flop, so that
+  // the lanes' synchronizers see no glitch of the AND.
+  always @(posedge clk_core) begin
+    lane_reset_n <= control_reset_n;
+  end
 
   // AXI SLAVE
   ppg_axi_slave u_axi (
     .clk             (clk_axi),
     .axi_reset_n     (axi_reset_n),
     .core_reset_n    (axi_core_reset_n),
-    .regs_ready      (regs_reset_n),
+    .regs_ready      (control_reset_n),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
     .axi_awaddr      (axi_awaddr[11:2]),
@@ -219,7 +228,7 @@ module ppg_top (
   // REGISTER FILE
   ppg_regfile u_regs (
     .clk                 (clk_axi),
-    .reset_n             (regs_reset_n),
+    .reset_n             (control_reset_n),
     .write_exec          (write_exec),
     .write_address       (write_address),
     .write_data          (write_data),
@@ -277,7 +286,7 @@ module ppg_top (
   // RUN CONTROL
   ppg_run_control u_run (
     .clk         (clk_core),
-    .reset_n     (core_reset_n),
+    .reset_n     (control_reset_n),
     .run_request (run_request),
     .run_command (run_command),
     .run_done    (run_done),
@@ -290,7 +299,7 @@ module ppg_top (
   // PATTERN STORE
   ppg_pattern_store u_store (
     .clk              (clk_core),
-    .reset_n          (core_reset_n),
+    .reset_n          (control_reset_n),
     .running          (running),
     .run_first        (run_first),
     .loop_start       (loop_start),
@@ -311,7 +320,7 @@ module ppg_top (
   // SEED JUMP
   ppg_seed_jump u_jump (
     .clk          (clk_core),
-    .reset_n      (core_reset_n),
+    .reset_n      (control_reset_n),
     .scan_mode    (scan_mode),
     .jump_request (jump_request),
     .jump_done    (jump_done),
@@ -369,7 +378,7 @@ module ppg_top (
   // LANES
   ppg_lane u_lane0 (
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (lane_reset_n),
     .rst_wclk_n   (rst_wclk0_n),
     .pat_data     (pat_data0),
     .pat_run      (pat_run[0]),
@@ -403,7 +412,7 @@ module ppg_top (
 
   ppg_lane u_lane1 (
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (lane_reset_n),
     .rst_wclk_n   (rst_wclk1_n),
     .pat_data     (pat_data1),
     .pat_run      (pat_run[1]),
@@ -437,7 +446,7 @@ module ppg_top (
 
   ppg_lane u_lane2 (
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (lane_reset_n),
     .rst_wclk_n   (rst_wclk2_n),
     .pat_data     (pat_data2),
     .pat_run      (pat_run[2]),
@@ -471,7 +480,7 @@ module ppg_top (
 
   ppg_lane u_lane3 (
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (lane_reset_n),
     .rst_wclk_n   (rst_wclk3_n),
     .pat_data     (pat_data3),
     .pat_run      (pat_run[3]),

@@ -203,7 +203,11 @@ clock of each domain it resets, and its release is seen after three cycles of
 that clock (a two-flop synchronizer and one plain register, so that both
 edges of every functional reset are launched by the clock). A reset must be
 held low for at least 16 cycles of each clock it is synchronized into, with
-all clocks running.
+all clocks running. The register file and the ``clk_core`` units that read it
+leave ``rst_core_n`` together, on the later of its ``clk_core`` and
+``clk_axi`` copies, and the lanes' ``rst_core_n`` input follows one
+``clk_core`` cycle after that, so a lane's shadow reload reads the reset
+fields.
 
 .. list-table::
    :header-rows: 1

@@ -200,7 +200,9 @@ the AXI inputs and outputs are timed against it.
 
 Every reset port is active low. Its assertion acts within three cycles of the
 clock of each domain it resets, and its release is seen after three cycles of
-that clock (a two-flop synchronizer and one plain register, so that both
+that clock. The exception is the lanes' side of ``rst_core_n``, which passes
+through the top's synchronizer and one more flop first: a lane's output turns
+to the idle code within six ``tx_wclk`` cycles of ``rst_core_n`` falling (a two-flop synchronizer and one plain register, so that both
 edges of every functional reset are launched by the clock). A reset must be
 held low for at least 16 cycles of each clock it is synchronized into, with
 all clocks running. The register file and the ``clk_core`` units that read it
@@ -242,6 +244,11 @@ old word, the new word or a mix of the two); other store words are unchanged.
 An access that ``rst_axi_n`` interrupts gets no response, because the fabric
 on the same reset drops it too; a store access or command already passed to
 the ``clk_core`` logic still completes there.
+
+While lane K's ``rst_wclkK_n`` is asserted, and until its ``tx_wclk`` side has
+left reset, ``tx_fclkK`` is held low, so the DAC sees no edge during a lane
+reset. ``rst_core_n`` alone does not stop ``tx_fclkK``; the lane sends the idle
+code.
 
 After the release of ``rst_core_n`` or of its own ``rst_wclk_n``, a lane loads
 its shadow registers once from its ``cfg_*`` inputs and sets ``cfg_ack`` equal

@@ -19,6 +19,9 @@ FAST_CELL_LIBS := $(call corner_libs,FF)
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
 
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # Flops without a scan twin, the scan flops themselves (swapped in after the
 # floorplan), clock gates and latches stay out of synthesis. The smallest
 # sizes are barred for pin access, as in the kit's own flow.
@@ -32,6 +35,13 @@ DONT_USE := DFFHQx4* DFFLQx4* ICG* DHL* $(SMALL_CELLS)
 # the tree still to come (times in ps).
 MAX_FANOUT := 24
 SETUP_MARGIN := 20
+
+# Hold repair after the tree aims 10 ps past zero, since hold inside a lane
+# reads a few ps worse in flat timing across the levels than in the lane.
+# Setup repair on global routes aims 10 ps past zero, since the top read up
+# to 14 ps worse once routed in detail.
+HOLD_MARGIN := 10
+ROUTE_SETUP_MARGIN := 10
 
 # DESIGN
 RTL_INCLUDES := rtl/common
@@ -55,6 +65,7 @@ ppg_top_CLOCKS := clk_core tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3
 LANE_VIEWS := $(BUILD)/ppg_lane/views
 ppg_top_MACRO_LEFS := $(SRAM_LEF) $(LANE_VIEWS)/ppg_lane.lef
 ppg_top_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_slow.lib
+ppg_top_MACRO_GDS := $(LANE_VIEWS)/ppg_lane.gds
 ppg_top_FAST_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_fast.lib
 ppg_top_SIGNAL_LAYERS := M2-M7
 ppg_top_CLOCK_LAYERS := M4-M7
@@ -76,6 +87,10 @@ layout_env = DESIGN=$(1) FLOW_DIR=flow LEVEL_DIR=flow/$(1) PLATFORM_DIR=$(PLATFO
 	DONT_USE="$(DONT_USE)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
 	PLACE_DENSITY=$($(1)_PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) SETUP_MARGIN=$(SETUP_MARGIN) \
 	RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports
+
+# Stages after the clock tree time the slow and fast corners together
+corner_env = CORNERS="slow fast" FAST_CELL_LIBS="$(FAST_CELL_LIBS)" FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)" \
+	CLOCK_TREE_BUILT=1 HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN)
 
 layout_settings = $(DONT_USE) $($(1)_SIGNAL_LAYERS) $($(1)_CLOCK_LAYERS) $($(1)_PLACE_DENSITY) \
 	$(MAX_FANOUT) $(SETUP_MARGIN) $(LAYOUT_CMD)
@@ -140,7 +155,7 @@ $(BUILD)/$(1)/stamps/7_scan_stitch: $(BUILD)/$(1)/6_place.odb $(FLOW_COMMON) flo
 $(BUILD)/$(1)/7_scan_stitch.odb: $(BUILD)/$(1)/stamps/7_scan_stitch
 	$$(call layout_stage,$(1),7_scan_stitch,6_place.odb,scan_stitch)
 
-$(BUILD)/$(1)/stamps/8_repair: $(BUILD)/$(1)/7_scan_stitch.odb $(FLOW_COMMON) flow/repair.tcl flow/checks.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/8_repair: $(BUILD)/$(1)/7_scan_stitch.odb $(FLOW_COMMON) flow/repair.tcl flow/keep_window.tcl flow/checks.tcl $($(1)_SDC) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/8_repair.odb: $(BUILD)/$(1)/stamps/8_repair
 	$$(call layout_stage,$(1),8_repair,7_scan_stitch.odb,repair)
@@ -150,12 +165,49 @@ $(BUILD)/$(1)/stamps/9_cts: $(BUILD)/$(1)/8_repair.odb $(FLOW_COMMON) flow/cts.t
 $(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/stamps/9_cts
 	$$(call layout_stage,$(1),9_cts,8_repair.odb,cts)
 
+$(BUILD)/$(1)/stamps/10_cts_repair: $(BUILD)/$(1)/9_cts.odb $(FLOW_COMMON) flow/cts_repair.tcl flow/checks.tcl $($(1)_SDC) $($(1)_FAST_MACRO_LIBS) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)) $(HOLD_MARGIN))
+$(BUILD)/$(1)/10_cts_repair.odb: $(BUILD)/$(1)/stamps/10_cts_repair
+	$$(call layout_stage,$(1),10_cts_repair,9_cts.odb,cts_repair,$$(call corner_env,$(1)))
+
+$(BUILD)/$(1)/stamps/11_global_route: $(BUILD)/$(1)/10_cts_repair.odb $(FLOW_COMMON) flow/global_route.tcl $($(1)_SDC) $($(1)_FAST_MACRO_LIBS) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN))
+$(BUILD)/$(1)/11_global_route.odb: $(BUILD)/$(1)/stamps/11_global_route
+	$$(call layout_stage,$(1),11_global_route,10_cts_repair.odb,global_route,$$(call corner_env,$(1)))
+
+$(BUILD)/$(1)/stamps/12_detailed_route: $(BUILD)/$(1)/11_global_route.odb $(FLOW_COMMON) flow/detailed_route.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/12_detailed_route.odb: $(BUILD)/$(1)/stamps/12_detailed_route
+	$$(call layout_stage,$(1),12_detailed_route,11_global_route.odb,detailed_route,CLOCK_TREE_BUILT=1)
+
+$(BUILD)/$(1)/stamps/13_finish: $(BUILD)/$(1)/12_detailed_route.odb $(FLOW_COMMON) flow/finish.tcl $($(1)_SDC) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/13_finish.odb: $(BUILD)/$(1)/stamps/13_finish
+	$$(call layout_stage,$(1),13_finish,12_detailed_route.odb,finish,CLOCK_TREE_BUILT=1)
+
+# The ECO takes what repair on the routed wires still finds and writes the
+# final files, also when it finds nothing.
+$(BUILD)/$(1)/stamps/14_eco: $(BUILD)/$(1)/13_finish.odb $(FLOW_COMMON) flow/eco.tcl $($(1)_SDC) $($(1)_FAST_MACRO_LIBS) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)) $(HOLD_MARGIN))
+$(BUILD)/$(1)/14_eco.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/stamps/14_eco
+	$$(call layout_stage,$(1),14_eco,13_finish.odb,eco,$$(call corner_env,$(1)))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream.py $($(1)_MACRO_GDS)
+	$$(call stream,$(1))
+
+$(BUILD)/$(1)/reports/layout.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	$$(call picture,$(1))
+
 $(BUILD)/$(1)/6_place.def: $(BUILD)/$(1)/6_place.odb
 $(BUILD)/$(1)/7_scan_stitch.def: $(BUILD)/$(1)/7_scan_stitch.odb
 $(BUILD)/$(1)/8_repair.def $(BUILD)/$(1)/8_repair.v: $(BUILD)/$(1)/8_repair.odb
 
-.PHONY: $(1) synth-$(1) place-$(1) equivalence-$(1) early-$(1) check-$(1)
-$(1): $(BUILD)/$(1)/8_repair.odb
+.PHONY: $(1) synth-$(1) place-$(1) route-$(1) equivalence-$(1) early-$(1) check-$(1) slack-$(1)
+$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/layout.png
+route-$(1): $(BUILD)/$(1)/12_detailed_route.odb
+
+slack-$(1): $(BUILD)/$(1)/final.gds
+	$(SIGNOFF_CMD) run signoff/$(1).toml --only slack,electrical --out $(BUILD)/signoff/$(1).slack
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 place-$(1): $(BUILD)/$(1)/7_scan_stitch.odb
 
@@ -174,18 +226,43 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # LANE VIEWS FOR THE TOP
-# One session a corner, so that each timing view keeps its own corner's
-# delays, from constraints without the port drivers, which the top counts
-# itself.
-$(BUILD)/ppg_lane/stamps/9_views: $(BUILD)/ppg_lane/8_repair.odb $(FLOW_COMMON) flow/views.tcl $(ppg_lane_SDC) $(ppg_lane_VIEWS_SDC) FORCE
+# From the routed lane, one session a corner, so that each timing view keeps
+# its own corner's delays, from constraints without the port drivers, which
+# the top counts itself.
+$(BUILD)/ppg_lane/stamps/views: $(BUILD)/ppg_lane/final.odb $(BUILD)/ppg_lane/final.gds $(FLOW_COMMON) flow/views.tcl \
+		$(ppg_lane_SDC) $(ppg_lane_VIEWS_SDC) FORCE
 	$(call stamp,$(call layout_settings,ppg_lane))
-$(addprefix $(LANE_VIEWS)/ppg_lane,.lef _slow.lib _typical.lib _fast.lib) &: $(BUILD)/ppg_lane/stamps/9_views
+$(addprefix $(LANE_VIEWS)/ppg_lane,.lef .gds _slow.lib _typical.lib _fast.lib) &: $(BUILD)/ppg_lane/stamps/views
 	@mkdir -p $(LANE_VIEWS)
-	$(call layout_stage,ppg_lane,9_views_slow,8_repair.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=slow)
-	$(call layout_stage,ppg_lane,9_views_typical,8_repair.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=typical \
-		CELL_LIBS="$(call corner_libs,TT)")
-	$(call layout_stage,ppg_lane,9_views_fast,8_repair.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=fast \
-		CELL_LIBS="$(call corner_libs,FF)")
+	$(call layout_stage,ppg_lane,views_slow,final.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=slow CLOCK_TREE_BUILT=1)
+	$(call layout_stage,ppg_lane,views_typical,final.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=typical \
+		CELL_LIBS="$(call corner_libs,TT)" CLOCK_TREE_BUILT=1)
+	$(call layout_stage,ppg_lane,views_fast,final.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=fast \
+		CELL_LIBS="$(FAST_CELL_LIBS)" CLOCK_TREE_BUILT=1)
+	cp $(BUILD)/ppg_lane/final.gds $(LANE_VIEWS)/ppg_lane.gds
+
+views-ppg_lane: $(LANE_VIEWS)/ppg_lane.lef
+ppg_lane: views-ppg_lane
+
+# GDS AND PICTURE
+# The GDS is streamed from the final DEF with the cells' and macros' own
+# layouts as instances. The SRAM model has no drawn layout.
+STREAM_CMD := klayout -zz
+PICTURE_CMD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+define stream
+	$(STREAM_CMD) -rd def_file=$(BUILD)/$(1)/final.def -rd out_file=$(BUILD)/$(1)/final.gds \
+		-rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS))" \
+		-rd gds_files="$(abspath $($(1)_MACRO_GDS) $(CELL_GDS))" \
+		-rd tech_file=$(LAYOUT_TECH) -rd allow_empty='fakeram.*' \
+		-r flow/stream.py > $(BUILD)/$(1)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/stream.log; exit 1; }
+endef
+
+define picture
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+		DEF_FILE=$(BUILD)/$(1)/final.def IMAGE=$(BUILD)/$(1)/reports/layout.png \
+		$(PICTURE_CMD) flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+endef
 
 # DATA WINDOW
 # $(call window,LEVEL,STAGE,PARASITICS): the data window of every forwarded
@@ -213,9 +290,12 @@ ci:
 	scripts/ci_steps.sh
 
 .DELETE_ON_ERROR:
-.PHONY: all ci clean FORCE
+.PHONY: all ci clean views-ppg_lane FORCE
 all: $(LEVELS)
 FORCE:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# OWN CHECKS
+include checks.mk

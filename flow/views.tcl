@@ -1,18 +1,12 @@
 source $::env(FLOW_DIR)/load.tcl
-estimate_parasitics -placement
+set parasitics_ready 1
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set views $::env(RESULTS)/views
 
 # ABSTRACT
-# Until the lane is routed its wiring layers are blocked whole, so that the
-# top routes over it only on M7.
+# Every layer that the lane routes on is blocked over the whole lane, apart
+# from its pins, so that the top routes over it on M7 alone.
 if {$::env(VIEW) eq "slow"} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set units [$block getDbUnitsPerMicron]
-  set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($units)}}]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
-    create_obstruction -region $outline -layer $layer -except_pg
-  }
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN).lef
 }
 

@@ -19,7 +19,6 @@ foreach lane [lsort -dictionary [lmap inst [$block getInsts] {
 set sram_width 16.72
 set pin_channel 8.0
 set back_gap 2.16
-set sram_y 79.92
 set group_width [expr {4 * $sram_width + 2 * $pin_channel + $back_gap}]
 set step 0.432
 foreach sram [lmap inst [$block getInsts] {

@@ -1,12 +1,24 @@
 # TOP OUTLINE
-# As wide as the lane row: four lanes of 132.84 um with three channels of
-# 5.4 um, so that each lane's origin stays on the common track grid
-# (138.24 um apart, a multiple of 1.728 um). The height holds the lanes
-# (66.96 um), the broadcast band, the SRAM row (42 um) and a north band for
-# the pins, 129.6 um in all. The core is the whole die, because the lanes
-# stand on its edges.
-set lane_pitch 138.24
-set die_width 547.56
-set die_height 129.6
+# As wide as the lane row: four lanes with channels of 2.16 um, the two
+# 1.08 um halos of the lanes on either side, so that no short row stands
+# between them. The lane pitch must stay a multiple of 1.728 um, which the
+# site and the vertical tracks share, so that every lane lies on the same
+# tracks. The height holds the lanes, a broadcast band of at least
+# 12.96 um, the SRAM row (42 um) and a 7.68 um north band for the pins. The core is the whole
+# die, because the lanes stand on its edges.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_master [[ord::get_db] findMaster ppg_lane]
+set lane_width [expr {[$lane_master getWidth] / double($units)}]
+set lane_height [expr {[$lane_master getHeight] / double($units)}]
+set channel 2.16
+set lane_pitch [expr {$lane_width + $channel}]
+if {abs($lane_pitch / 1.728 - round($lane_pitch / 1.728)) > 1e-6} {
+  error "lane pitch $lane_pitch um is off the 1.728 um grid"
+}
+set die_width [expr {4 * $lane_width + 3 * $channel}]
+# The SRAM row stands on a multiple of 2.16 um, where rows and M4 tracks
+# meet, so that the SRAMs' M4 pins lie on tracks.
+set sram_y [expr {2.16 * ceil(($lane_height + 12.96) / 2.16)}]
+set die_height [expr {$sram_y + 42.0 + 7.68}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]

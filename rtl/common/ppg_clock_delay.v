@@ -13,7 +13,7 @@ module ppg_clock_delay #(
   genvar i;
   generate
     for (i = 0; i < STAGES; i = i + 1) begin : g_stage
-      BUFx2_ASAP7_75t_R u_buf (
+      BUFx2_ASAP7_75t_L u_buf (
         .A (chain[i]),
         .Y (chain[i+1])
       );

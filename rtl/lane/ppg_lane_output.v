@@ -1,6 +1,6 @@
 // Lane output register and forwarded clock.
 module ppg_lane_output #(
-  parameter FCLK_DELAY_STAGES = 4
+  parameter FCLK_DELAY_STAGES = 2
 ) (
   input          tx_wclk,
   input          rst_n,

@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is a run that decided something; its record is beside this file.
+Slack is the worst over the corners the run timed, in ps; TNS in ps; area is
+the cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - First synthesis, 4 taps (01)
+     - lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,454
+   * - First synthesis, 3 taps (01)
+     - lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,964
+   * - Trial placement, 4 taps (02)
+     - lane
+     - repair
+     - -9.2
+     - -4,456
+     -
+     -
+     -
+     - 5,224
+   * - Trial placement, 4 taps (02)
+     - top
+     - repair
+     - -9.4
+     - -18,302
+     -
+     -
+     -
+     - 47,423
+   * - Trial placement, 3 taps (02)
+     - lane
+     - repair
+     - -10.2
+     - -4,464
+     -
+     -
+     -
+     - 4,729
+   * - Reset from unknown, synthesized netlists (04)
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - First routed layout (03)
+     - lane
+     - GDS
+     - +17.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,774
+   * - First routed layout (03)
+     - top
+     - GDS
+     - +10.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 46,278

@@ -53,7 +53,11 @@ The AXI, event and window budgets are the specification's. Those of the
 resets and scan ports are our own.
 
 * The AXI4-Lite ports have 940 ps in and out against ``clk_axi_out`` at its
-  port, which is the divided clock as the fabric sees it.
+  port, which is the divided clock as the fabric sees it. ``clk_axi_out``
+  leaves from the leaf net of the ``clk_axi`` register nearest its port,
+  through a buffer of its own, so its phase at the port is that of the AXI
+  registers' clock. In the first routed top that is about 300 ps after
+  ``clk_core`` at its port, at SS.
 * ``trigger_in`` and ``marker_out`` have 385 ps against ``clk_core``.
 * Each ``tx_dataK`` bit must reach its port within 75 ps of the ``tx_fclkK``
   edge that the same ``tx_wclkK`` edge produces. After uncertainty this leaves
@@ -100,9 +104,12 @@ period.
    * - ``rst_core_n``, ``rst_wclk_n``
      - ``clk_core``
      - 400, 0
-     - The top bounds each reset by 857 ps from its port. Its wire from the
-       north pins to the lane's edge takes 400 ps, and the lane keeps 457 ps
-       to its synchronizers.
+     - The top bounds ``rst_wclkK_n`` by 857 ps from its port. Its wire from
+       the north pins to the lane's edge takes 400 ps, and the lane keeps
+       457 ps to its synchronizers. The lanes' ``rst_core_n`` comes from a
+       ``clk_core`` flop in the top, released one cycle after the register
+       file, so in the top it is a register path to the lane's pin. The lane
+       keeps the same share.
    * - ``scan_in``, ``scan_out``
      - chain clock
      - 365, 0 in ``func``, and half the period in ``shift``
@@ -116,12 +123,13 @@ period.
 
 The broadcast path is the one that binds. Of the 857 ps period we set aside
 25.7 ps of uncertainty and the 100 ps of skew allowed between the top and a
-lane. The top then needs the broadcast register's clock-to-output (about
-90 ps) and its buffered wire down to the lane's north edge, and the lane needs
-its wire to the input register and that register's setup (about 42 ps). We
-give the top 460 ps counted from the lane's mean clock arrival, which holds
-the skew, the clock-to-output and 270 ps of wire. The lane keeps
-857 - 460 - 25.7 = 371 ps. Both shares are far above what the placed wires
+lane (23 ps of ``clk_core`` skew across the top and the lanes measured at SS
+in the first routed layouts). The top then needs the broadcast register's
+clock-to-output (about 90 ps) and its buffered wire down to the lane's north
+edge, and the lane needs its wire to the input register and that register's
+setup (about 42 ps). We give the top 460 ps counted from the lane's mean
+clock arrival, which holds the skew, the clock-to-output and 270 ps of wire.
+The lane keeps 857 - 460 - 25.7 = 371 ps. Both shares are far above what the placed wires
 need, since the broadcast register sits directly above its lane and the input
 register is in the lane's first band. The minimum of 0 means that the top must
 not change the word before the lane's mean clock arrival. The lane repairs its
@@ -192,6 +200,7 @@ changes.
 In the views, the paths to ``tx_data`` and to ``tx_fclk`` are separate arcs.
 Unlike the lane's own timing, the top then gets no credit for the clock tree
 that they share inside the lane, and the 5% derate on that tree is counted
-against the window on both sides. At about 300 ps of insertion that costs an
-estimated 30 ps on each side. The lane's own window report and flat timing across
-both levels are therefore the reference for the window.
+against the window on both sides. With the 145 to 155 ps of ``tx_wclk``
+insertion measured in the first routed lane, that costs at most about 15 ps
+on each side. The lane's own window report and flat timing across both levels are
+therefore the reference for the window.

@@ -1,10 +1,10 @@
 Bintulu-PPG integration notes
 =============================
 
-Bintulu-PPG is a hard block of about 504 x 130 um (an estimate until the lane
-outline is frozen) that sits north of the four DAC macros, lane K directly
-above DAC K. It needs one core clock, one word clock from each DAC, six
-resets, the management fabric's AXI4-Lite port and one supply. Its ports and
+Bintulu-PPG is a hard block of 530.064 x 129.6 um that sits north of the
+four DAC macros, lane K directly above DAC K. The lanes are 130.896 um wide
+on a pitch of 133.056 um. The block needs one core clock, one word clock from
+each DAC, six resets, the management fabric's AXI4-Lite port and one supply. Its ports and
 registers are specified in *Bintulu-PPG interface*.
 
 Clocks
@@ -31,7 +31,7 @@ Clocks
      - to the management fabric, north edge
      - 583.3 MHz
      - The fabric's AXI port must be clocked by it, because the AXI budgets
-       are timed against it.
+       are timed against it (see "North-edge timing").
 
 In scan shift the test controller drives the 100 MHz scan clock into
 ``clk_core`` and all four ``tx_wclk`` ports, with ``scan_mode`` high so that
@@ -61,9 +61,17 @@ is synchronized into, with all clocks running. In functional mode that is:
      - 13.7 ns (16 cycles of 857 ps)
 
 With the scan clock the minimum is 160 ns. At power-up all six must be
-asserted, and the DAC word clocks must run before the resets are released. What each reset alone clears is in the interface note ("Clocks and
-resets"). The fabric's AXI master must be reset together with ``rst_axi_n``, because
-an access that ``rst_axi_n`` interrupts gets no response.
+asserted, and the DAC word clocks must run before the resets are released.
+What each reset alone clears is in the interface note ("Clocks and resets").
+The fabric's AXI master must be reset together with ``rst_axi_n``, because an
+access that ``rst_axi_n`` interrupts gets no response.
+
+The lanes take ``rst_core_n`` through the top's synchronizer and one more
+flop, so a lane's output turns to the idle code within six ``tx_wclk`` cycles
+of ``rst_core_n`` falling. During ``rst_wclkK_n``, and until lane K's
+``tx_wclk`` side has left it, ``tx_fclkK`` is held low, so DAC K sees no
+clock edge. ``rst_core_n`` alone keeps ``tx_fclkK`` running
+while the lane sends the idle code.
 
 Scan
 ----
@@ -76,19 +84,20 @@ mode. There are 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``:
 
    * - Chains
      - Flops
-     - Length, estimate
+     - Length
    * - 0 to 3
      - top
-     - about 1,080 each
+     - 1,002 each
    * - 4 + 4K
      - lane K, ``clk_core``
-     - about 1,000
+     - 978
    * - 5 + 4K to 7 + 4K
      - lane K, ``tx_wclk``
-     - about 1,130 each
+     - 1,632 each
 
-A shift of the longest chain takes about 11.5 us at 100 MHz. The asynchronous
-flops of the reset synchronizers are not on any chain.
+The lengths are those of the scan stitching in the first layouts. A shift of
+the longest chain takes about 16.3 us at 100 MHz. The asynchronous flops of
+the reset synchronizers are not on any chain.
 
 DAC interface
 -------------
@@ -99,10 +108,12 @@ symbol order from west to east, each symbol's seven bits together MSB first,
 with ``tx_fclkK`` and ``tx_wclkK`` at the centre of the lane.
 
 Every data bit of a lane reaches the block edge within 75 ps of that lane's
-``tx_fclk`` rising edge, at SS and at FF, as each lane's window report shows. The DAC
-captures on the falling edge with 100 ps setup and 80 ps hold. With a 50%
-duty cycle the falling edge comes 428.5 ps after the rising edge, which
-leaves for the chip's wiring between block edge and DAC:
+``tx_fclk`` rising edge, at SS and at FF, as each lane's window report shows.
+In the first routed lane the bits arrive between -43.7 and +31.4 ps of
+``tx_fclk`` at SS and between -21.2 and +22.3 ps at FF. The DAC captures on
+the falling edge with 100 ps setup and 80 ps hold. With a 50% duty cycle the
+falling edge comes 428.5 ps after the rising edge, which leaves for the
+chip's wiring between block edge and DAC:
 
 * Setup, 428.5 - 75 - 100 = 253.5 ps.
 * Hold, (857 - 75) - 428.5 - 80 = 273.5 ps.
@@ -128,14 +139,20 @@ North-edge timing
      - ``clk_core``
      - 385 ps each (45% of 857 ps)
 
+``clk_axi_out`` is driven from the leaf net of the ``clk_axi`` register
+nearest its port, through a buffer of its own. Its phase at the port is that
+of the clock at the AXI registers, about 300 ps after ``clk_core`` at its
+port at SS in the first routed top, and the 940 ps budgets are counted from
+it.
+
 Power
 -----
 
 The block has one supply (``VDD``, ``VSS``) with no power domains. The chip
 feeds the top's supply straps above M7. The static drop inside the block is
 at most 3% per rail (1% in each lane, 2% in the top), so the chip's own drop
-up to those straps comes on top of it. The estimated draw is about 170 mW at
-TT (0.24 A at 0.7 V), counting every SRAM as read every cycle.
+up to those straps comes on top of it. The estimated draw is about 185 mW at
+TT (0.26 A at 0.7 V), counting every SRAM as read every cycle.
 
 Hand-off views
 --------------

@@ -109,7 +109,7 @@ values are not used. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
 Lane ports
 ----------
 
-``ppg_lane`` has one parameter, ``FIR_TAPS`` (3 to 5, default 4, set in
+``ppg_lane`` has one parameter, ``FIR_TAPS`` (3 to 5, set to 3 in
 ``rtl/common/ppg_defines.vh``). The top instantiates the lanes without a
 parameter override.
 
@@ -200,10 +200,11 @@ the AXI inputs and outputs are timed against it.
 
 Every reset port is active low. Its assertion acts within three cycles of the
 clock of each domain it resets, and its release is seen after three cycles of
-that clock. The exception is the lanes' side of ``rst_core_n``, which passes
-through the top's synchronizer and one more flop first: a lane's output turns
-to the idle code within six ``tx_wclk`` cycles of ``rst_core_n`` falling (a two-flop synchronizer and one plain register, so that both
-edges of every functional reset are launched by the clock). A reset must be
+that clock (a two-flop synchronizer and one plain register, so that both
+edges of every functional reset are launched by the clock). The exception is
+the lanes' side of ``rst_core_n``, which passes through the top's
+synchronizer and one more flop first: a lane's output turns to the idle code
+within six ``tx_wclk`` cycles of ``rst_core_n`` falling. A reset must be
 held low for at least 16 cycles of each clock it is synchronized into, with
 all clocks running. The register file and the ``clk_core`` units that read it
 leave ``rst_core_n`` together, on the later of its ``clk_core`` and

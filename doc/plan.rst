@@ -22,13 +22,17 @@ We expect software to drive a session in this order:
    registers and committed with ``STORE_CMD``, whose response comes once the
    word is in the SRAMs. ``LOOP_START`` and ``LOOP_END`` set the replay loop.
 #. Program ``POLY``, ``SEED0`` and ``OFFSET1`` to ``OFFSET3`` and start a
-   seed jump. After about 1,100 ``clk_core`` cycles the jump ends, ``SEED1``
-   to ``SEED3`` hold the start states of lanes 1 to 3, and seeds valid is set.
+   seed jump. After 994 ``clk_core`` cycles the jump ends, ``SEED1`` to
+   ``SEED3`` hold the start states of lanes 1 to 3, and seeds valid is set.
 #. Write each lane's ``LANE_CFG``, ``ROTATE``, ``STEP`` and ``COEF`` and
-   toggle its ``UPDATE`` bit. The lane loads its shadow registers and returns
-   the acknowledge, and the update stays pending until then. Lanes 1 to 3
-   accept an update only while seeds are valid, which is why the jump comes
-   first.
+   toggle its ``UPDATE`` bit. An accepted toggle copies the polynomial and
+   the lane's seed into that lane's own registers, so a later ``POLY`` or
+   ``SEED0`` write or a later jump reaches the lane only with its next
+   update. The lane loads its shadow registers and returns the acknowledge,
+   and the update stays pending until then. When a lane's source is PRBS, its
+   update is refused while its seed is zero over the polynomial's length and,
+   for lanes 1 to 3, while seeds are not valid, which is why the jump comes
+   first. The seeds are not checked for the other sources.
 #. Start a run with ``RUN_CMD``, or arm it and let ``trigger_in`` start it.
 #. Replay reads one word per ``clk_core`` cycle from the loop start, wraps at
    the loop end, and broadcasts every word with its ``run`` and ``first`` bits
@@ -37,8 +41,9 @@ We expect software to drive a session in this order:
 #. Each lane carries the words into its own ``tx_wclk`` domain through its
    elastic buffer, restarts all of its pattern state on the word marked
    ``first``, and sends 96 codes a cycle to its DAC with ``tx_fclk``.
-#. A stop returns the broadcast to idle words, and every lane sends the idle
-   code from the first such word on.
+#. A stop returns the broadcast to idle words once the words already read
+   from the SRAMs (at most three) have gone out, and every lane sends the
+   idle code from the first idle word on.
 
 Every lane restarts on the same broadcast word, so two runs programmed alike
 emit the same words, and once the lanes are aligned (see "Lane alignment")
@@ -70,8 +75,9 @@ Top, on ``clk_core``:
 The seed jump engine works between runs. It squares the 31 x 31 GF(2) step
 matrix of the selected polynomial one row per cycle (31 cycles a squaring, 32
 squarings) and applies each power to the lane vectors whose offset bit is
-set. It keeps its work in private registers and writes ``SEED1`` to ``SEED3``
-together in the cycle it ends. Run control handles start, arm, stop and
+set. With two more cycles a jump takes 2 + 32 x 31 = 994 cycles. It keeps its
+work in private registers and writes ``SEED1`` to ``SEED3`` together in the
+cycle it ends. Run control handles start, arm, stop and
 ``trigger_in``. The AXI slave and the register file run on ``clk_axi``.
 
 Lane:
@@ -126,9 +132,10 @@ Three loops must close in one cycle, and each is kept short:
 
 The exact lane latency and the settings that act at ``first`` or at the next
 word are given in the interface note ("Lane datapath" and "Outcomes where
-requests meet"). The lane has one size parameter, ``FIR_TAPS``, planned at 4.
-It is fixed within 3 to 5 after trial synthesis, at the value that brings the
-lane nearest 27,000 cells. It does not change the throughput.
+requests meet"). The lane has one size parameter, ``FIR_TAPS``. It was
+planned at 4, to be fixed within 3 to 5 at the value that brings the lane
+nearest 27,000 cells, and is 3 after the first synthesis (see "Lane area and
+outline"). It does not change the throughput.
 
 Clocks
 ------
@@ -149,7 +156,7 @@ Clocks
      - 1,714 ps
      - AXI slave and register file
    * - ``clk_axi_out``
-     - ``clk_axi`` at a north port
+     - ``clk_axi`` from a leaf of its tree, at a north port
      - 1,714 ps
      - the management fabric, and the reference of the AXI port budgets
    * - ``tx_wclkK``
@@ -164,9 +171,11 @@ Clocks
 The divider is a toggle flop followed by a clock mux wrapper that passes
 ``clk_core`` itself while ``scan_mode`` is high. ``clk_axi`` is defined on the
 mux output and rises with ``clk_core``, so all paths between the two are
-timed. The ``tx_wclk`` clocks share the PLL's reference with ``clk_core`` but
-their phase is unknown, so they are treated as asynchronous to it and to each
-other.
+timed. The toggle flop runs through every reset but holds ``clk_axi`` low for
+one extra ``clk_core`` cycle at the release of ``rst_core_n``, which gives
+the divided clock a known phase. The ``tx_wclk`` clocks share the PLL's
+reference with ``clk_core`` but their phase is unknown, so they are treated as
+asynchronous to it and to each other.
 
 Crossings:
 
@@ -182,10 +191,11 @@ Crossings:
   AXI access before the toggle, so they are settled at the load.
 
 The forwarded clock is ``tx_wclk`` through a clock-gate wrapper in the middle
-of the output row, then a short delay chain that stands in for the output
+of the output row, then two ``BUFx2`` LVT cells that stand in for the output
 flops' clock-to-output. The gate's clock pin is balanced with the 672 output
 flops on a sub-tree of its own, and ``tx_fclk`` leaves through the same
-buffer type as the data bits. The window arithmetic is under "Output window".
+buffer type as the data bits. The window arithmetic is under "Output
+window".
 
 Lane alignment
 ~~~~~~~~~~~~~~
@@ -221,10 +231,20 @@ reach synchronous-reset logic in mid-cycle. No ASAP7 scan flop has an
 asynchronous reset, so every functional flop uses a synchronous reset and the
 two asynchronous flops of each synchronizer stay off the scan chains.
 
-Each lane synchronizes the raw ``rst_core_n`` and its own ``rst_wclk_n`` into
-both of its clocks. What each reset alone clears and keeps, the pulse width,
-and the completion of an access that a reset interrupts are given in the
-interface note ("Clocks and resets"). Two rules shape the structure:
+The top synchronizes ``rst_core_n`` into ``clk_core`` and into ``clk_axi``.
+The register file and the ``clk_core`` units that read it (run control,
+pattern store, seed jump engine) leave reset together, on the later of the
+two copies. The lanes' ``rst_core_n`` input is that combined reset passed
+through one more ``clk_core`` flop, so the lanes are released one cycle later
+and their shadow reload reads the reset fields. Each lane synchronizes it and
+its own ``rst_wclk_n`` into both of its clocks. The four-state reset
+simulation led to this order. From an unknown state ``clk_axi`` has no edges
+until the ``clk_core`` copy is released, so run control left reset before the
+register file and sampled unknown command toggles.
+
+What each reset alone clears and keeps, the pulse width, and the completion
+of an access that a reset interrupts are given in the interface note
+("Clocks and resets"). Three rules shape the structure:
 
 * ``rst_axi_n`` resets only the AXI channel state. The register fields,
   update bits and arm bit reset with ``rst_core_n``, whose synchronized copy
@@ -234,6 +254,10 @@ interface note ("Clocks and resets"). Two rules shape the structure:
   synchronized update bit, and raises ``sts_ready`` only then. Its active
   configuration therefore never depends on how many updates came before the
   reset.
+* The forwarded-clock gate of lane K is enabled only once its ``tx_wclk``
+  side has left ``rst_wclkK_n``. ``tx_fclkK`` is held low from the assertion
+  of that reset until then, so the DAC sees no edge during a lane reset. ``rst_core_n`` alone leaves
+  ``tx_fclkK`` running while the lane sends the idle code.
 
 Floorplan
 ---------
@@ -261,31 +285,32 @@ and the PRBS state cross the width.
 
 The top is as wide as the lane row. From south to north:
 
-* The four lanes on the south edge, with channels of at most 8 um between
-  them.
+* The four lanes on the south edge, 2.16 um apart, which is the two 1.08 um
+  halos of neighbouring lanes.
 * A broadcast band holding each lane's broadcast register over its lane.
-* One row of the twelve SRAMs across the middle, ordered by column (column 0
-  of banks 0 to 3, then column 1, then column 2), so that each column's bank
-  select stays among four neighbours. The SRAMs stand in mirrored pairs (MY
-  and R0) whose pin edges face a shared channel, because every
-  ``fakeram_256x64`` pin is on one edge.
-* The AXI slave, register file, run control and seed jump engine beside the
-  SRAM row, next to the north pins.
+* One row of the twelve SRAMs across the middle, in three groups by column.
+  The four banks of column ``c`` stand over the ``c``-th third of the die,
+  because they hold the symbols that each lane takes at the same third of its
+  width, and each column's bank select stays among four neighbours. Within a
+  group the SRAMs stand in mirrored pairs (MY and R0) whose pin edges face a
+  shared 8 um channel, because every ``fakeram_256x64`` pin is on one edge.
+* The seed jump engine in the gap west of the middle group, and the AXI
+  slave, register file and run control in the gap east of it, under the
+  north pins.
 
 Lanes route on M1 to M6 and the top on M1 to M7.
 
 Lane area and outline
 ~~~~~~~~~~~~~~~~~~~~~
 
-These figures are estimates from the unit budgets below. Synthesis replaces
-them, and the outline is set at RTL freeze from the placed cell area.
+Before synthesis we budgeted the lane by unit. These figures were estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells
-     - Flops
+     - Cells, budget
+     - Flops, budget
    * - input register and elastic buffer
      - 2,400
      - 1,000
@@ -308,7 +333,15 @@ them, and the outline is set at RTL freeze from the placed cell area.
      - about 27,000
      - about 4,400
 
-Cell area of one lane:
+The first synthesis of the complete lane gave 30,522 cells at four taps, with
+the FIR alone at 17,345, and 26,771 cells at three taps. Three taps is the
+count nearest 27,000 within the accepted range of 3 to 5, so ``FIR_TAPS`` is
+3. At three taps the lane has 5,882 flops. The run record "First synthesis
+and the FIR tap count" gives the split by unit.
+
+The outline is sized from the three-tap lane after placement and repair, not
+from the synthesized netlist, because the placed area already holds the scan
+flops, the tap cells and the placement repair.
 
 .. list-table::
    :header-rows: 1
@@ -316,43 +349,40 @@ Cell area of one lane:
    * - Part
      - Basis
      - Area
-   * - flops
-     - 4,400 SDFHx1 at 0.3645 um2
-     - 1,600 um2
-   * - FIR logic
-     - 96 symbols at about 13 um2 (product selects and full adders,
-       0.13 um2 a cell)
-     - 1,250 um2
-   * - other logic
-     - 13,000 cells at about 0.09 um2
-     - 1,170 um2
    * - placed cells
-     -
-     - 4,020 um2
+     - three-tap lane after placement repair, tap cells included
+     - 4,729 um2
    * - clock, hold and repair buffers
      - 10% of the placed cells
-     - 400 um2
-   * - total at sign-off
+     - 473 um2
+   * - cells at sign-off
      -
-     - 4,420 um2
+     - 5,202 um2
+   * - core
+     - 5,202 / 0.62
+     - 8,390 um2
 
-At 62% utilization the core is 4,420 / 0.62 = 7,130 um2. A 2:1 outline of that
-area is 119 x 60 um (222 rows of 0.27 um), so we plan about 120 x 60 um. The
-lane reads about 56% when placed and 62% once the clock tree and hold buffers
-are in. Cell area grows 8 to 24% from synthesis to routing on ASAP7, so the
-outline is sized from the placed area, which already holds the scan flops and
-the placement repair, and not from the synthesized netlist.
+A 2:1 core of that area is 129.5 x 64.8 um. The core is 2,404 sites by 240
+rows (129.816 x 64.8 um, 8,412 um2), and with a 0.54 um margin on each side
+the die is 130.896 x 65.88 um. That width with a 2.16 um channel gives a lane
+pitch of 133.056 um in the top, a multiple of the 1.728 um that the site and
+the vertical tracks share, so every lane lies on the same tracks.
+
+The first routed lane measures 57% utilization, not 62%. Its clock, hold and
+repair buffers added about 1% of cell area, against the 10% we allowed.
 
 Top outline
 ~~~~~~~~~~~
 
-* Width: four lanes and three channels, 4 x 120 + 3 x 8 = 504 um.
-* Height: the lane row (60 um), the broadcast band (8 um), the SRAM row
-  (42 um), and about 20 um for the SRAM halos and the north pin band, about
-  130 um in all.
-* The SRAM row needs 12 x 16.72 = 201 um plus six pin channels, about 260 um
-  of the 504. The top logic (about 2,500 um2 of cells with buffers) fills less
-  than a quarter of the 244 x 42 um left beside it.
+* Width: four lanes and three channels, 4 x 130.896 + 3 x 2.16 = 530.064 um.
+* Height: the lane row (65.88 um), a broadcast band of at least 12.96 um, the
+  SRAM row (42 um) and a 7.68 um north band for the pins. The SRAM row stands
+  at y = 79.92 um, the first multiple of 2.16 um above 65.88 + 12.96 =
+  78.84 um. Rows and M4 tracks meet every 2.16 um, so the SRAMs' M4 pins lie
+  on tracks. The die is 79.92 + 42 + 7.68 = 129.6 um high.
+* Each SRAM group is 4 x 16.72 + 2 x 8 + 2.16 = 85 um wide, so the row takes
+  255 um of the 530. The two gaps between the groups, about 92 x 50 um each,
+  hold the top's own logic.
 
 Pin plan
 ~~~~~~~~
@@ -367,23 +397,29 @@ Pin plan
      - 674: ``tx_data[671:0]``, ``tx_fclk``, ``tx_wclk``
      - Symbol-major, symbol 0 at the west end, each symbol's 7 bits together
        MSB first, ``tx_fclk`` and ``tx_wclk`` at the centre. One pin per
-       0.178 um, alternating M3 and M5, so each layer has a pin every
-       0.356 um (10 M3 tracks or 7 M5 tracks).
+       0.193 um, alternating M3 and M5, so each layer has a pin every
+       0.385 um (about 10 M3 or 8 M5 tracks).
    * - lane north
-     - 296 at ``FIR_TAPS`` = 4 (302 at 5): ``pat_*`` 194, ``cfg_*`` 81,
-       handshake and status 8, clock and resets 3, scan 10
+     - 290 at ``FIR_TAPS`` = 3: ``pat_*`` 194, ``cfg_*`` 75, handshake and
+       status 8, clock and resets 3, scan 10
      - ``pat_data`` in the same symbol order as the south edge, 2 bits per
-       symbol column. The other pins group near the middle, over the
-       synchronizers and shadow registers.
+       symbol column. The other pins fall between the symbol pairs. The
+       west half takes the scan inputs and the polynomial, seed and mapper
+       fields, and the east half the rotation, step and coefficient fields,
+       the handshake, the status and the scan outputs. The clock, the
+       resets, ``pat_run`` and ``pat_first`` are at the centre.
    * - top south
      - 4 x 674
      - the lanes' own pins, under each lane
    * - top north
      - 158: AXI 106, clocks 2, resets 6, events 2, scan 42
-     - one pin per 3 um or more
+     - About one pin per micron in a 160 um row from 60 um west to 100 um
+       east of the middle, near the register file. Scan inputs and resets
+       come first from the west, then the two clocks, the events, the AXI
+       channels and the scan outputs.
 
-Each symbol owns a column of 120 / 96 = 1.25 um through all five bands, with
-its 2 input bits above and its 7 output bits below.
+Each symbol owns a column of 129.8 / 96 = 1.35 um through all five bands,
+with its 2 input bits above and its 7 output bits below.
 
 Timing budgets
 --------------
@@ -425,11 +461,11 @@ Without the derate the same sum gives 700 ps inside a partition, and a stage
 of that length would miss by about 46 ps at SS. Inside a partition a path
 joins neighbouring bands whose flops share most of their clock branch, so its
 local skew is small against the 80 ps allowed across the lane. The second
-column counts the
-full 100 ps of ``clk_core`` skew allowed between the top and a lane, and
-longer unshared branches because the two trees part near the root. Every
-top-to-lane path is therefore a plain wire from a broadcast register to a
-lane input register.
+column counts the full 100 ps of ``clk_core`` skew allowed between the top and
+a lane, and longer unshared branches because the two trees part near the
+root. Every top-to-lane path is therefore a plain wire from a broadcast
+register to a lane input register. Measured in the first routed layouts, the
+``clk_core`` skew across the top and the lanes is 23 ps at SS.
 
 The longest planned stages are the PRBS update (about 8 gate levels), each
 rotator half (4 mux levels) and the FIR adder stages. Other margins, as
@@ -443,8 +479,8 @@ estimates:
   650 ps stage.
 * Top into a lane. The broadcast register sits within about 20 um of its
   lane's pins, so the 540 ps is nearly all margin. Hold is the concern here,
-  so we balance the broadcast registers' clock to the lanes' input registers
-  within about 30 ps rather than buffer 776 bits for hold.
+  so the top's tree is balanced to the lanes' input registers with a 30 ps
+  skew bound rather than buffer 776 bits for hold.
 * AXI ports. The 940 ps input and output delays leave 1,714 - 940 - 51 - 42
   = 680 ps from an input pin to its register, and 1,714 - 940 - 51 - 95
   = 628 ps from a register to an output pin. Port budgets count from the mean
@@ -472,53 +508,87 @@ after it. The gate is 54 to 66 ps faster at SS and 26 to 33 ps at FF. With
 5% derate on the unshared paths the data arrives about 70 ps after
 ``tx_fclk`` at SS, which misses +49 ps on every bit.
 
-The delay after the gate takes that difference out. Built from buffer cells
-of the output flops' threshold voltage, it scales with the corner like a
-clock-to-output, about 70 ps at SS and 35 ps at FF. It is sized from the
-first placed lane so that the offset sits near -8 ps at both corners. That
-leaves about 57 ps on each side for the skew across the row (at most about
-20 ps), the mismatch between output buffers and derate. The window is checked
-as setup with multicycle 0 and hold with multicycle -1 against the generated
-clock on the ``tx_fclk`` port, at SS and FF, on every lane.
+The delay after the gate takes that difference out, and it was sized on the
+lane with its clock tree in place so that the offset sits near -8 ps at both
+corners. That leaves about 57 ps on each side for the skew across the row (at
+most about 20 ps), the mismatch between output buffers and derate. With four
+RVT buffers every bit came about 55 ps early at SS, a single buffer missed
+setup and two RVT buffers missed hold by 1 ps, so the delay is two ``BUFx2``
+LVT cells. The window is checked as setup with multicycle 0 and hold with
+multicycle -1 against the generated clock on the ``tx_fclk`` port, at SS and
+FF, on every lane.
+
+Measured on the first routed lane by our window script, as the arrival of a
+data bit at its port less that of ``tx_fclk``, derates included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest bit
+     - Latest bit
+     - Limits
+   * - SS
+     - -43.7 ps
+     - +31.4 ps
+     - -65 to +49 ps
+   * - FF
+     - -21.2 ps
+     - +22.3 ps
+     - -65 to +49 ps
 
 Clock tree targets
 ------------------
+
+The measured figures come from the first routed layouts of both levels,
+through the sign-off slack checks and our clock script, at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Insertion
-     - Skew
-     - Notes
+     - Insertion, target
+     - Skew, target
+     - Measured
    * - ``clk_core``
      - at most 595 ps, root to any flop, through a lane
      - at most 100 ps across the top and all lanes
-     - The top is balanced to each lane's ``clk_core`` pin with the latency
-       of the routed lane's timing view.
+     - insertion at most 317 ps, skew 23 ps across the top and the lanes
    * - ``clk_axi``
      - at most 714 ps
      - within the ``clk_core`` skew, since the paths between them are timed
-     - The extra 119 ps covers the divider flop and the clock mux ahead of
-       the tree, so the divider sits near the ``clk_core`` root.
+     - insertion 293 to 305 ps
    * - ``tx_wclkK``
      - at most 595 ps
      - at most 80 ps across the lane
-     - The output row and the ``tx_fclk`` gate share a sub-tree with about
-       20 ps of skew.
+     - insertion about 145 to 155 ps, skew 10 ps
 
-We expect about 300 ps of insertion on ``clk_core`` with clock wires on M5
-and large buffers. This is an estimate, and the run records give the
-measured figures. The SRAMs' clock pins hang on the register tree, not on a
-separate macro tree, so that they are clocked with their address and read
-registers.
+The extra 119 ps allowed on ``clk_axi`` covers the divider flop and the
+clock mux ahead of its tree. The trees are built as follows:
+
+* In the lane, the output row and the ``tx_fclk`` gate hang on a buffer of
+  their own in the middle of the row. Their sub-tree is built first with a
+  20 ps skew bound, and ``clk_core`` and ``tx_wclk`` are built after it.
+* In the top, the ``clk_core`` tree is balanced to each lane's ``clk_core``
+  latency taken from the routed lane's timing view.
+* The divider takes ``clk_core`` at the root, ahead of the tree. The rest of
+  ``clk_core`` is then delayed at its root until its registers' mean latency
+  is near that of ``clk_axi``.
+* ``clk_axi_out`` leaves from the leaf net of the ``clk_axi`` register
+  nearest its port, through a buffer of its own. Its phase at the port is
+  therefore that of the AXI registers' clock, about 300 ps after
+  ``clk_core`` at its port at SS.
+* The SRAMs' clock pins hang on the pattern-store register tree, each
+  through a buffer of its own, and not on a separate macro tree, so that they
+  are clocked with their address and read registers.
 
 Power and IR drop
 -----------------
 
-Power at TT (0.7 V), an estimate. Clock energy is about 1.5 fJ per flop per
-cycle with the tree, flop data about 2 fJ per output toggle, logic about
-1 fJ per toggle, and wires about 0.2 fF/um.
+Power at TT (0.7 V), an estimate on the synthesized cell and flop counts at
+three taps. Clock energy is about 1.5 fJ per flop per cycle with the tree,
+flop data about 2 fJ per output toggle, logic about 1 fJ per toggle, and
+wires about 0.2 fF/um.
 
 .. list-table::
    :header-rows: 1
@@ -527,14 +597,14 @@ cycle with the tree, flop data about 2 fJ per output toggle, logic about
      - Basis
      - Power
    * - lane clock
-     - 4,400 flops at 1.1667 GHz
-     - 7.7 mW
+     - 5,882 flops at 1.1667 GHz
+     - 10.3 mW
    * - lane flop data
      - activity 0.5
-     - 5.1 mW
+     - 6.9 mW
    * - lane logic
-     - 22,600 cells, activity 0.3 with glitches
-     - 7.9 mW
+     - 20,889 cells, activity 0.3 with glitches
+     - 7.3 mW
    * - lane outputs
      - 672 ports of 5 fF, activity 0.5
      - 1.0 mW
@@ -543,31 +613,31 @@ cycle with the tree, flop data about 2 fJ per output toggle, logic about
      - 3 mW
    * - one lane
      -
-     - about 25 mW
+     - about 29 mW
    * - top logic
-     - 3,400 flops on ``clk_core``, 900 on ``clk_axi``, the broadcast wires
+     - 4,037 flops on ``clk_core`` and ``clk_axi``, the broadcast wires
      - about 10 mW
    * - SRAMs
      - 5 mW each, twelve counted as if each read every cycle
      - 60 mW
    * - block
      - 4 lanes, top, SRAMs
-     - about 170 mW
+     - about 185 mW
 
 Replay enables one bank (three SRAMs) a cycle, so the SRAMs draw nearer
-15 mW and the block about 125 mW. We keep the 60 mW figure as the bound that
+15 mW and the block about 140 mW. We keep the 60 mW figure as the bound that
 the IR-drop check uses.
 
 Static IR drop is at most 3% per rail over the block. The drops of the two
 levels add, because a lane's supply pins sit on the top's grid, so the limit
 is shared:
 
-* Lane, 1% (about 6.3 mV at 0.63 V). A lane draws about 36 mA over
-  120 x 60 um, and its grid on M1 to M6, with M6 straps as its supply pins,
+* Lane, 1% (about 6.3 mV at 0.63 V). A lane draws about 41 mA over
+  130 x 66 um, and its grid on M1 to M6, with M6 straps as its supply pins,
   keeps every path short.
 * Top, 2% (about 12.6 mV). The top carries the whole block's current, about
-  0.24 A, from its supply points through M7 and the upper supply layers
-  across 504 um, to the four lanes' straps, the SRAM row and its own logic.
+  0.26 A, from its supply points through M7 and the upper supply layers
+  across 530 um, to the four lanes' straps, the SRAM row and its own logic.
 
 Verification
 ------------

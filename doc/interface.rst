@@ -192,9 +192,10 @@ Clocks and resets
 -----------------
 
 ``clk_axi`` is ``clk_core`` divided by two on the block, rising with a rising
-edge of ``clk_core``. The divider runs through every reset, except that it
-holds ``clk_axi`` low for one extra ``clk_core`` cycle as ``rst_core_n`` is
-released, so that its phase is known. With ``scan_mode`` high the divider is bypassed and
+edge of ``clk_core``. The divider runs through every reset and is forced low in
+the ``clk_core`` cycle in which ``rst_core_n`` is released, so that its phase
+is known. Depending on its phase before, one ``clk_axi`` cycle is then one
+``clk_core`` cycle longer, or none is. With ``scan_mode`` high the divider is bypassed and
 ``clk_axi`` is ``clk_core``. ``clk_axi_out`` is ``clk_axi`` at the port, and
 the AXI inputs and outputs are timed against it.
 

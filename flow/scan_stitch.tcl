@@ -150,11 +150,12 @@ if {$assigned != [llength $flops]} {
 }
 
 # The first stage of a synchronizer samples another clock, so it never ends a
-# chain, where its output would reach a port in shift.
+# chain, where its output would reach a port in shift, nor a run of one clock
+# tree, where it would feed a lockup latch.
 proc first_stage {flop} {
   return [string match {*stage1_reg*} [dict get $flop name]]
 }
-dict for {chain part} $chains {
+proc end_clear {part} {
   set length [llength $part]
   set last [expr {$length - 1}]
   while {$last > 0 && [first_stage [lindex $part $last]]} {
@@ -162,6 +163,25 @@ dict for {chain part} $chains {
   }
   if {$last < $length - 1} {
     set part [concat [lrange $part 0 $last-1] [lrange $part $last+1 end] [list [lindex $part $last]]]
+  }
+  return $part
+}
+dict for {chain part} $chains {
+  set runs {}
+  set run {}
+  set run_tree ""
+  foreach flop $part {
+    if {$run ne "" && [dict get $flop tree] ne $run_tree} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $flop
+    set run_tree [dict get $flop tree]
+  }
+  lappend runs $run
+  set part {}
+  foreach run $runs {
+    lappend part {*}[end_clear $run]
   }
   dict set chains $chain $part
 }

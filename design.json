@@ -91,6 +91,7 @@
     "top": "ppg_tb",
     "files": [
       "model/ppg_model_pkg.sv",
+      "tb/ppg_bench_pkg.sv",
       "tb/ppg_axi_master.sv",
       "tb/fakeram_256x64.sv",
       "tb/ppg_tb.sv"

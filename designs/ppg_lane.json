@@ -56,6 +56,7 @@
       "rtl/top/ppg_seed_jump.v",
       "rtl/top/ppg_top.v",
       "model/ppg_model_pkg.sv",
+      "tb/ppg_bench_pkg.sv",
       "tb/ppg_axi_master.sv",
       "tb/fakeram_256x64.sv",
       "tb/ppg_tb.sv"

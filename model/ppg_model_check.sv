@@ -91,7 +91,7 @@ module ppg_model_check;
     end
   endtask
 
-  // LANE HELPERS
+  // LANE TASKS
   function automatic lane_cfg_t constant_cfg(int level, bit gray, bit invert);
     lane_cfg_t cfg;
     cfg = DEFAULT_CFG;
@@ -293,6 +293,20 @@ module ppg_model_check;
     expect_equal("wrapped replay address", regs.replay_address(5), 1);
     access = regs.read(REG_RUN_CMD, lane_status);
     expect_equal("command reads zero", access.data, 0);
+
+    // seed checks only for a PRBS lane, copies at the update
+    expect_equal("lane 2 store source", regs.write(lane_address(2, LANE_CFG), 32'h21), OKAY);
+    expect_equal("lane 2 update without seeds", regs.write(lane_address(2, LANE_UPDATE), 1), OKAY);
+    expect_equal("lane 0 seed copy", regs.lane_cfg(0).seed, 31'h81);
+    expect_equal("poly to PRBS31", regs.write(REG_POLY, 4), OKAY);
+    expect_equal("lane 0 keeps its polynomial", regs.lane_cfg(0).poly, 0);
+    expect_equal("seed zero over PRBS7", regs.write(REG_SEED0, 32'h100), OKAY);
+    expect_equal("poly to PRBS7", regs.write(REG_POLY, 0), OKAY);
+    regs.pending[0] = 0;
+    expect_equal("PRBS lane 0 update with a zero seed", regs.write(lane_address(0, LANE_UPDATE), 0), SLVERR);
+    expect_equal("lane 0 constant source", regs.write(lane_address(0, LANE_CFG), 32'h22), OKAY);
+    expect_equal("constant lane 0 update with a zero seed", regs.write(lane_address(0, LANE_UPDATE), 0), OKAY);
+    expect_equal("lane 0 zero seed copied", regs.lane_cfg(0).seed, 31'h100);
   endtask
 
   initial begin

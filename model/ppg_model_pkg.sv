@@ -436,6 +436,8 @@ package ppg_model_pkg;
     logic [6:0]  step [4];
     logic [29:0] coef [4];
     bit          update [4];
+    logic [2:0]  lane_poly [4];    // copies taken at an accepted update
+    logic [30:0] lane_seed [4];
 
     bit running;
     bit armed;
@@ -474,6 +476,8 @@ package ppg_model_pkg;
         step[k] = 0;
         coef[k] = 30'h400;
         update[k] = 0;
+        lane_poly[k] = 0;
+        lane_seed[k] = 1;
         pending[k] = 0;
         not_ready[k] = 1;
       end
@@ -489,13 +493,17 @@ package ppg_model_pkg;
 
     function lane_cfg_t lane_cfg(int lane);
       lane_cfg_t cfg;
-      cfg.poly = poly;
-      cfg.seed = (lane == 0) ? seed0 : seed[lane];
+      cfg.poly = lane_poly[lane];
+      cfg.seed = lane_seed[lane];
       cfg.control = control[lane];
       cfg.rotate = rotate[lane];
       cfg.step = step[lane];
       cfg.coef = coef[lane];
       return cfg;
+    endfunction
+
+    function logic [30:0] source_seed(int lane);
+      return (lane == 0) ? seed0 : seed[lane];
     endfunction
 
     function word_t staged_word();
@@ -638,11 +646,13 @@ package ppg_model_pkg;
               return OKAY;
             if (lane_blocked(lane) || jump_busy)
               return SLVERR;
-            if (seed_is_zero(int'(poly), 32'(lane_cfg(lane).seed)))
+            if (control[lane][1:0] == 2'd0 && seed_is_zero(int'(poly), 32'(source_seed(lane))))
               return SLVERR;
-            if (lane != 0 && !seeds_valid)
+            if (control[lane][1:0] == 2'd0 && lane != 0 && !seeds_valid)
               return SLVERR;
             update[lane] = data[0];
+            lane_poly[lane] = poly;
+            lane_seed[lane] = source_seed(lane);
             pending[lane] = 1;
             update_lane[lane] = 1;
           end

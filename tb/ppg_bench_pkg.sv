@@ -24,6 +24,14 @@ package ppg_bench_pkg;
     int distance [4];
     int latency_cycles;            // marker to first code word, without adjustment
     realtime cut_ns [4];           // lane reset during the run, 0 for none
+    int cut_cycles [4];            // tx_wclk edges within which the reset idles the lane
+    realtime release_ns [4];       // end of the lane's own reset, 0 for rst_core_n
+    realtime begin_ns;             // clk_core edge that took the start command or trigger
+    bit begin_by_trigger;
+    realtime stop_ns;              // clk_core edge that took the stop command
+    int run_words;                 // code words of every lane that the run did not cut
+    int begin_latency [2];         // start command, trigger to the first marker
+    int drain_words [2];           // run words beyond the cycles from begin to stop
 
     // captured words, markers and the last checked run
     bit capturing;
@@ -31,6 +39,7 @@ package ppg_bench_pkg;
     realtime captured_ns [4][$];
     int captured_cycle [4][$];
     bit captured_fclk [4][$];      // tx_fclk rose for the word
+    bit captured_fclk_high [4][$]; // tx_fclk high a quarter cycle after tx_wclk rose
     int marker_cycle [$];
     realtime marker_ns [$];
     codes_t last_run [4][$];
@@ -46,6 +55,8 @@ package ppg_bench_pkg;
       taps = 4;
       latency_cycles = -1;
       capturing = 0;
+      begin_latency = '{-1, -1};
+      drain_words = '{-1000, -1000};
       foreach (distance[k]) begin
         distance[k] = -1;
         cut_ns[k] = 0;
@@ -136,10 +147,16 @@ package ppg_bench_pkg;
         captured_ns[k].delete();
         captured_cycle[k].delete();
         captured_fclk[k].delete();
+        captured_fclk_high[k].delete();
         cut_ns[k] = 0;
+        release_ns[k] = 0;
       end
       marker_cycle.delete();
       marker_ns.delete();
+      begin_ns = 0;
+      begin_by_trigger = 0;
+      stop_ns = 0;
+      run_words = -1;
       run_cfg = shadow;
       run_loop_start = regs.loop_start;
       run_loop_end = regs.loop_end;
@@ -270,13 +287,9 @@ package ppg_bench_pkg;
         end
 
       if (cut_ns[lane] > 0) begin
-        check(captured_ns[lane][last] <= cut_ns[lane] + 3.0 * period_ns + 0.001,
-              $sformatf("lane %0d: code word at %0.3f ns, more than three cycles after its reset at %0.3f ns", lane,
-                        captured_ns[lane][last], cut_ns[lane]));
-        check(captured_ns[lane][last] >= cut_ns[lane] - period_ns,
-              $sformatf("lane %0d: went idle at %0.3f ns, before its reset at %0.3f ns", lane,
-                        captured_ns[lane][last], cut_ns[lane]));
+        check_cut(lane, last);
       end else if (marker_ns.size() > 0) begin
+        check_length(lane, words);
         check(words > (marker_ns.size() - 1) * run_loop_length() && words <= marker_ns.size() * run_loop_length(),
               $sformatf("lane %0d: %0d run words against %0d loop-start markers of loop length %0d", lane, words,
                         marker_ns.size(), run_loop_length()));
@@ -298,10 +311,100 @@ package ppg_bench_pkg;
         waiting[lane] = 0;
     endfunction
 
+    // The idle code must stand at the output from the cut_cycles-th tx_wclk edge
+    // after the reset on. tx_fclk keeps running through rst_core_n, and a lane's
+    // own reset holds it low from three edges after the assertion until the
+    // tx_wclk side has left reset.
+    function void check_cut(int lane, int last);
+      int edges;
+      int held_high;
+      int stopped;
+      int silent;
+      edges = 0;
+      for (int i = 0; i <= last; i++)
+        if (captured_ns[lane][i] > cut_ns[lane])
+          edges++;
+      check(edges < cut_cycles[lane], $sformatf("lane %0d: code word at tx_wclk edge %0d after its reset at %0.3f ns",
+                                                lane, edges, cut_ns[lane]));
+      check(captured_ns[lane][last] >= cut_ns[lane] - period_ns,
+            $sformatf("lane %0d: went idle at %0.3f ns, before its reset at %0.3f ns", lane, captured_ns[lane][last],
+                      cut_ns[lane]));
+      held_high = 0;
+      stopped = 0;
+      silent = 0;
+      edges = 0;
+      for (int i = last + 1; i < captured[lane].size(); i++) begin
+        if (captured_ns[lane][i] > cut_ns[lane])
+          edges++;
+        if (release_ns[lane] == 0) begin
+          if (!captured_fclk[lane][i])
+            stopped++;
+        end else if (edges > 3 && captured_ns[lane][i] < release_ns[lane]) begin
+          if (captured_fclk[lane][i] || captured_fclk_high[lane][i])
+            held_high++;
+        end else if (captured_ns[lane][i] > release_ns[lane] + 6.0 * period_ns) begin
+          if (!captured_fclk[lane][i])
+            silent++;
+        end
+      end
+      check(stopped == 0, $sformatf("lane %0d: tx_fclk missed %0d edges in rst_core_n", lane, stopped));
+      check(held_high == 0, $sformatf("lane %0d: tx_fclk not held low for %0d cycles of its reset", lane, held_high));
+      check(silent == 0, $sformatf("lane %0d: tx_fclk missed %0d edges after its reset", lane, silent));
+    endfunction
+
+    // Every lane that the run did not cut sends the same number of words, and
+    // the stop leaves the same number of words in flight in every run.
+    function void check_length(int lane, int words);
+      int kind;
+      int extra;
+      if (run_words < 0)
+        run_words = words;
+      check(words == run_words, $sformatf("lane %0d: %0d run words, another lane %0d", lane, words, run_words));
+      if (stop_ns == 0 || begin_ns == 0)
+        return;
+      kind = int'(begin_by_trigger);
+      extra = words - int'($floor((stop_ns - begin_ns) / period_ns + 0.5));
+      if (drain_words[kind] == -1000)
+        drain_words[kind] = extra;
+      check(extra == drain_words[kind], $sformatf("lane %0d: %0d words beyond the stop's cycle, earlier %0d", lane,
+                                                  extra, drain_words[kind]));
+    endfunction
+
+    // A run that met an update of first-word fields takes all of them from
+    // before or all from after the update. Returns 1 for after.
+    function bit check_lane_either(int lane, lane_cfg_t updated);
+      int first;
+      int last;
+      bit after;
+      codes_t wanted [$];
+      after = 0;
+      find_run(lane, first, last);
+      if (first >= 0) begin
+        expected_run(run_cfg[lane], last - first + 1, wanted);
+        if (compare_words(lane, first, wanted, 0) != 0) begin
+          run_cfg[lane] = updated;
+          after = 1;
+        end
+      end
+      check_lane(lane);
+      return after;
+    endfunction
+
+    // The first word follows the start command or the trigger by a fixed delay
     function void check_markers();
       int length;
+      int kind;
+      int cycles;
       length = run_loop_length();
       check(marker_ns.size() > 0, "no marker in the run");
+      if (marker_ns.size() > 0 && begin_ns > 0) begin
+        kind = int'(begin_by_trigger);
+        cycles = int'($floor((marker_ns[0] - begin_ns) / period_ns + 0.5));
+        if (begin_latency[kind] < 0)
+          begin_latency[kind] = cycles;
+        check(cycles == begin_latency[kind], $sformatf("first marker %0d cycles after the %s, earlier %0d", cycles,
+                                                       begin_by_trigger ? "trigger" : "start", begin_latency[kind]));
+      end
       for (int i = 1; i < marker_cycle.size(); i++)
         check(marker_cycle[i] - marker_cycle[i - 1] == length,
               $sformatf("markers %0d cycles apart, loop length %0d", marker_cycle[i] - marker_cycle[i - 1], length));

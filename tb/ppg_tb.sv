@@ -171,6 +171,7 @@ module ppg_tb;
   int wclk_count [4];
   realtime wclk_rise_ns [4];
   bit fclk_rose [4];
+  bit fclk_high [4];
   int core_count;
   realtime core_rise_ns;
 
@@ -178,6 +179,8 @@ module ppg_tb;
     always @(posedge tx_wclk[k]) begin
       wclk_count[k]++;
       wclk_rise_ns[k] = $realtime;
+      #(0.25 * period_ns);
+      fclk_high[k] = tx_fclk[k];
     end
 
     always @(posedge tx_fclk[k])
@@ -189,6 +192,7 @@ module ppg_tb;
         sb.captured_ns[k].push_back(wclk_rise_ns[k]);
         sb.captured_cycle[k].push_back(wclk_count[k]);
         sb.captured_fclk[k].push_back(fclk_rose[k]);
+        sb.captured_fclk_high[k].push_back(fclk_high[k]);
       end
       fclk_rose[k] = 0;
     end
@@ -206,6 +210,34 @@ module ppg_tb;
     end
   end
 
+  // clk_axi_out rises with clk_core every two cycles. The release of rst_core_n
+  // may stretch one cycle to three, depending on the divider's phase before.
+  realtime axi_rise_ns;
+  realtime core_release_ns;
+  int core_releases;
+  int axi_long_gaps;
+  int axi_bad_gaps;
+
+  always @(posedge rst_core_n) begin
+    core_releases++;
+    core_release_ns = $realtime;
+  end
+
+  always @(posedge clk_axi_out) begin
+    realtime now;
+    real cycles;
+    now = $realtime;
+    #(0.1 * period_ns);
+    cycles = (now - axi_rise_ns) / period_ns;
+    if (core_rise_ns != now)
+      axi_bad_gaps++;
+    else if (cycles > 2.99 && cycles < 3.01 && now - core_release_ns < 10.0 * period_ns)
+      axi_long_gaps++;
+    else if (axi_rise_ns > 0 && (cycles < 1.99 || cycles > 2.01))
+      axi_bad_gaps++;
+    axi_rise_ns = now;
+  end
+
   initial begin
     #(WATCHDOG_NS);
     $display("ERROR watchdog at %0.1f ns in %s", $realtime, test_name);
@@ -215,6 +247,9 @@ module ppg_tb;
 
   task automatic finish();
     sb.check(u_axi.protocol_errors == 0, $sformatf("%0d AXI response stability errors", u_axi.protocol_errors));
+    sb.check(axi_bad_gaps == 0, $sformatf("%0d clk_axi_out edges off the clk_core grid", axi_bad_gaps));
+    sb.check(axi_long_gaps <= core_releases, $sformatf("%0d long clk_axi_out cycles after %0d rst_core_n releases",
+                                                      axi_long_gaps, core_releases));
     $display("checks %0d, failures %0d", sb.checks, sb.failures);
     if (sb.failures == 0)
       $display("BENCH PASS");
@@ -339,7 +374,7 @@ module ppg_tb;
     sb.regs.pending[lane] = 0;
   endtask
 
-  // CONFIGURATION HELPERS
+  // CONFIGURATION TASKS
   task automatic toggle_update(int lane);
     reg_write(lane_address(lane, LANE_UPDATE), 32'(!sb.regs.update[lane]));
     if (sb.regs.pending[lane])
@@ -353,6 +388,14 @@ module ppg_tb;
     reg_write(lane_address(lane, LANE_STEP), 32'(step));
     reg_write(lane_address(lane, LANE_COEF), 32'(coef));
     toggle_update(lane);
+  endtask
+
+  // Every field of a lane, for the refusals while its update is pending or it is not ready
+  task automatic write_lane_fields(int lane, int rotate);
+    reg_write(lane_address(lane, LANE_CFG), 32'(control_word(2, 1)));
+    reg_write(lane_address(lane, LANE_ROTATE), rotate);
+    reg_write(lane_address(lane, LANE_STEP), 7);
+    reg_write(lane_address(lane, LANE_COEF), 32'(coef_pack(1, 9, 2, 0, 0)));
   endtask
 
   function automatic logic [8:0] control_word(int source, int level = 0, bit invert = 0, bit gray = 0,
@@ -433,13 +476,20 @@ module ppg_tb;
   endtask
 
   // RUNS
+  // clk_core edge that took the last address or data
+  function automatic realtime accept_edge_ns();
+    return u_axi.accepted_ns - 0.25 * period_ns;
+  endfunction
+
   task automatic start_run();
     sb.begin_capture();
     reg_write(REG_RUN_CMD, RUN_START);
+    sb.begin_ns = accept_edge_ns();
   endtask
 
   task automatic stop_run();
     reg_write(REG_RUN_CMD, RUN_STOP);
+    sb.stop_ns = accept_edge_ns();
     wait_core(DRAIN_CYCLES);
   endtask
 
@@ -463,22 +513,30 @@ module ppg_tb;
     sb.check_idle(cycles);
   endtask
 
-  task automatic pulse_trigger();
-    @(posedge clk_core);
-    #(0.55 * period_ns);
+  task automatic trigger_at_next_edge();
     trigger_in = 1;
     @(posedge clk_core);
+    sb.begin_ns = $realtime;
+    sb.begin_by_trigger = 1;
     #(0.45 * period_ns);
     trigger_in = 0;
   endtask
 
-  // trigger at the edge accepting the next write
-  task automatic trigger_with_commit();
-    @(u_axi.write_accepting);
-    trigger_in = 1;
+  task automatic pulse_trigger();
     @(posedge clk_core);
-    #(0.45 * period_ns);
-    trigger_in = 0;
+    #(0.55 * period_ns);
+    trigger_at_next_edge();
+  endtask
+
+  // trigger at the clk_core edge offset cycles after the one accepting the next write
+  task automatic trigger_after_write(int offset);
+    @(u_axi.write_accepting);
+    if (offset > 0) begin
+      repeat (offset)
+        @(posedge clk_core);
+      #(0.55 * period_ns);
+    end
+    trigger_at_next_edge();
   endtask
 
   // BRING-UP
@@ -511,8 +569,8 @@ module ppg_tb;
   // TEST: WORKLOAD
   task automatic test_workload();
     real figure;
-    fill_store(100, 64);
-    set_loop(100, 163);
+    fill_store(740, 64);
+    set_loop(740, 803);
     set_seeds(4, random_seed(4), 32'd1, 32'h7FFF_FFFE, 32'd12345);
     configure_lane(0, control_word(1, 0, 0, 1));
     configure_lane(1, control_word(1, 0, 0, 1, 1, 1), 5, 7, coef_pack(-3, 14, -4, 2, 0));
@@ -546,8 +604,8 @@ module ppg_tb;
       run_words(40);
     end
 
-    fill_store(0, 12);
-    set_loop(0, 11);
+    fill_store(600, 12);
+    set_loop(600, 611);
     configure_lane(0, control_word(1));
     configure_lane(1, control_word(1, 0, 0, 1, 1));
     configure_lane(2, control_word(2, 2, 0, 1));
@@ -559,6 +617,48 @@ module ppg_tb;
     configure_lane(2, control_word(2, 3));
     configure_lane(3, control_word(2, 0, 1, 0, 1));
     run_words(30);
+
+    configure_lane(0, control_word(2, 1, 0, 1, 1));
+    configure_lane(1, control_word(1, 0, 1));
+    configure_lane(2, control_word(1, 0, 0, 0, 1));
+    configure_lane(3, control_word(0, 0, 1, 1, 1));
+    run_words(30);
+  endtask
+
+  // UPDATE AGAINST A RUN'S FIRST WORD
+  // The trigger moves one cycle a try, so the update's shadow load falls on
+  // either side of the first word, and every run takes the first-word fields
+  // whole, old or new.
+  task automatic update_against_first(int lane);
+    lane_cfg_t updated;
+    int after;
+    bit invert;
+    after = 0;
+    invert = sb.regs.control[lane][4];
+    for (int delay = 0; delay < 8; delay++) begin
+      reg_write(lane_address(lane, LANE_CFG), 32'(control_word(0, 0, invert, 1, delay % 2, 1)));
+      reg_write(lane_address(lane, LANE_ROTATE), (17 * delay + 5) % 96);
+      reg_write(REG_RUN_CMD, RUN_ARM);
+      sb.begin_capture();
+      fork
+        trigger_after_write(delay);
+      join_none
+      reg_write(lane_address(lane, LANE_STEP), 5 * delay + 3);
+      reg_write(lane_address(lane, LANE_UPDATE), 32'(!sb.regs.update[lane]));
+      updated = sb.shadow[lane];
+      sb.regs.trigger();
+      wait_core(30);
+      stop_run();
+      wait_update(lane);
+      sb.check_markers();
+      for (int k = 0; k < 4; k++)
+        if (k == lane)
+          after += int'(sb.check_lane_either(k, updated));
+        else
+          sb.check_lane(k);
+    end
+    sb.check(after > 0 && after < 8, $sformatf("lane %0d: %0d of 8 runs took the update, so the tries miss the race",
+                                               lane, after));
   endtask
 
   // TEST: STATIC AND SWEPT ROTATION
@@ -589,6 +689,10 @@ module ppg_tb;
     reg_expect(lane_address(3, LANE_STEP));
     toggle_update(3);
     run_words(60);
+
+    for (int k = 0; k < 4; k++)
+      update_against_first(k);
+    check_status();
   endtask
 
   // TEST: FIR LIMITS AND MID-RUN UPDATES
@@ -678,6 +782,8 @@ module ppg_tb;
     reg_write(REG_OFFSET1 + 12'h8, 9);
     reg_expect(REG_STATUS);
     reg_write(lane_address(3, LANE_UPDATE), 32'(!sb.regs.update[3]));
+    reg_write(lane_address(3, LANE_CFG), 32'(control_word(2, 1)));
+    toggle_update(3);
 
     // zero seeds
     reg_write(REG_SEED0, 0);
@@ -691,6 +797,10 @@ module ppg_tb;
     reg_write(REG_POLY, 0);
     reg_expect(REG_SEED0);
     reg_write(lane_address(0, LANE_UPDATE), 32'(!sb.regs.update[0]));
+    reg_write(lane_address(0, LANE_CFG), 32'(control_word(1)));
+    toggle_update(0);
+    reg_write(lane_address(0, LANE_CFG), 32'(control_word(0)));
+    reg_write(lane_address(0, LANE_UPDATE), 32'(!sb.regs.update[0]));
     reg_write(REG_JUMP, 1);
     wait_jump(cycles);
     check_seeds();
@@ -703,6 +813,9 @@ module ppg_tb;
     wclk_held[1] = 1;
     reg_write(lane_address(1, LANE_UPDATE), 32'(!sb.regs.update[1]));
     reg_write(REG_JUMP, 1);
+    write_lane_fields(1, 12);
+    reg_write(lane_address(1, LANE_UPDATE), 32'(sb.regs.update[1]));
+    reg_write(lane_address(1, LANE_UPDATE), 32'(!sb.regs.update[1]));
     read_lane_status(1, status);
     sb.check(status[0], "lane 1 update not pending while its clock is held");
     wclk_held[1] = 0;
@@ -712,6 +825,33 @@ module ppg_tb;
     wait_jump(cycles);
     configure_lane(1, control_word(0, 0, 0, 1), 3);
     run_words(30);
+  endtask
+
+  // STOP AGAINST TRIGGER
+  // The trigger moves one cycle a try across the stop's cycle. Before it the
+  // run starts and stops, and from it on the stop wins and no run starts.
+  task automatic stop_against_trigger();
+    int words [8];
+    int first;
+    int last;
+    for (int offset = 0; offset < 8; offset++) begin
+      reg_write(REG_RUN_CMD, RUN_ARM);
+      sb.begin_capture();
+      fork
+        trigger_after_write(offset);
+      join_none
+      stop_run();
+      sb.find_run(0, first, last);
+      words[offset] = (first < 0) ? 0 : last - first + 1;
+      if (sb.marker_ns.size() > 0)
+        sb.check_lanes();
+      else
+        sb.check_idle(DRAIN_CYCLES);
+      reg_expect(REG_STATUS);
+    end
+    sb.check(words[0] > 0 && words[7] == 0, $sformatf("trigger offsets do not straddle the stop: %p", words));
+    for (int offset = 1; offset < 8; offset++)
+      sb.check(words[offset] <= words[offset - 1], $sformatf("a later trigger gave a longer run: %p", words));
   endtask
 
   // TEST: AXI ERRORS, RUN CONTROL, STORE AND LOOP
@@ -833,7 +973,7 @@ module ppg_tb;
     reg_write(REG_RUN_CMD, RUN_ARM);
     sb.begin_capture();
     fork
-      trigger_with_commit();
+      trigger_after_write(0);
     join_none
     reg_write(REG_STORE_CMD, 32'h8000_0000 | 1020);
     sb.regs.trigger();
@@ -848,7 +988,7 @@ module ppg_tb;
     stage_word(new_word);
     sb.begin_capture();
     fork
-      trigger_with_commit();
+      trigger_after_write(0);
     join_none
     reg_write(REG_STORE_CMD, 32'h8000_0000 | 1020);
     watch_idle(40);
@@ -857,6 +997,7 @@ module ppg_tb;
     // start right after a commit
     store_word(1020, random_word());
     run_words(30);
+    stop_against_trigger();
 
     // read and write of one register
     previous = sb.regs.offset[1];
@@ -902,8 +1043,9 @@ module ppg_tb;
                $sformatf("lane %0d: latency %0.3f ns, then %0.3f ns", k, first_latency[k], latency));
     end
 
-    // Mid-run POLY and first-word fields reach lane 0 at the next run only. Lanes 1 to 3
-    // cannot update until a jump makes their seeds valid again.
+    // Mid-run POLY, SEED0 and first-word fields reach a lane at its next run only.
+    // A PRBS lane other than lane 0 can't update until a jump makes the seeds
+    // valid again, and a lane of another source can.
     start_run();
     wait_core(50);
     reg_write(REG_POLY, 4);
@@ -912,11 +1054,14 @@ module ppg_tb;
     reg_write(lane_address(0, LANE_ROTATE), 30);
     reg_write(lane_address(0, LANE_STEP), 2);
     reg_write(lane_address(0, LANE_UPDATE), 32'(!sb.regs.update[0]));
+    reg_write(lane_address(2, LANE_UPDATE), 32'(!sb.regs.update[2]));
     reg_write(lane_address(1, LANE_UPDATE), 32'(!sb.regs.update[1]));
-    reg_write(lane_address(2, LANE_CFG), 32'(control_word(2, 2)));
+    reg_write(lane_address(2, LANE_CFG), 32'(control_word(2, 2, 1)));
     reg_write(lane_address(2, LANE_ROTATE), 3);
     reg_write(lane_address(2, LANE_UPDATE), 32'(!sb.regs.update[2]));
     wait_update(0);
+    wait_update(1);
+    wait_update(2);
     wait_core(50);
     stop_run();
     sb.check_lanes();
@@ -924,7 +1069,7 @@ module ppg_tb;
     run_words(60);
   endtask
 
-  // RESET HELPERS
+  // RESET TASKS
   // reset pulse clear of clock edges
   task automatic pulse_reset(ref logic reset_n, output realtime assert_ns, output realtime release_ns);
     #(0.137 * period_ns);
@@ -1002,17 +1147,25 @@ module ppg_tb;
         @(negedge rst_core_n);
         shown = axi_rvalid;
         model_core_reset();
-        reg_write(REG_LOOP_START, 500);
+        reg_write(lane_address(2, LANE_CFG), 32'(control_word(2, 3)));
         sb.check(u_axi.accepted_ns > release_ns, "write accepted while rst_core_n was asserted");
         sb.check(u_axi.accepted_ns < release_ns + 12.0 * period_ns, "first write after rst_core_n accepted late");
+        reg_write(REG_LOOP_START, 500);
       end
     join
     u_axi.take_read_response(data, resp);
     wait_core(20);
     judge_in_flight("read", shown, resp, u_axi.read_responses - responses);
 
+    // The lanes leave reset after the register file, so they reload the reset
+    // polynomial and seeds, and a POLY or SEED0 write reaches no lane without
+    // an update.
+    reg_write(REG_POLY, 3);
+    reg_write(REG_SEED0, 32'h6D);
+
     // lanes idle, registers reset
     sb.cut_ns = '{default: assert_ns};
+    sb.cut_cycles = '{default: 6};
     stop_run();
     sb.check_lanes();
     for (int k = 0; k < 4; k++)
@@ -1110,15 +1263,17 @@ module ppg_tb;
     #(0.29 * period_ns);
     rst_wclk_n[lane] = 0;
     sb.cut_ns[lane] = $realtime;
+    sb.cut_cycles[lane] = 3;
     wait_core(16);
     sb.regs.not_ready[lane] = 1;
     read_lane_status(lane, status);
     sb.check(status[1], $sformatf("lane %0d ready while in reset", lane));
-    reg_write(lane_address(lane, LANE_ROTATE), 50 + lane);
+    write_lane_fields(lane, 50 + lane);
     reg_write(lane_address(lane, LANE_UPDATE), 32'(!sb.regs.update[lane]));
     #(0.41 * period_ns);
     rst_wclk_n[lane] = 1;
     release_ns = $realtime;
+    sb.release_ns[lane] = release_ns;
 
     // first access once ready
     poll_lane(lane, 1, status);
@@ -1130,9 +1285,12 @@ module ppg_tb;
     sb.waiting[lane] = 1;
   endtask
 
+  // A new polynomial, SEED0 and jump before the lane resets must not reach the
+  // lanes, which reload the copies taken at their last update.
   task automatic test_reset_wclk();
     configure_busy();
     toggle_update(2);
+    set_seeds(1, random_seed(1), 40, 50, 60);
     for (int pair = 0; pair < 2; pair++) begin
       start_run();
       wait_core(80);
@@ -1149,27 +1307,34 @@ module ppg_tb;
   endtask
 
   // TEST: tx_wclk PHASES, ALIGNMENT AND SLIP
+  task automatic check_straddle(int apart);
+    sb.check(sb.nearest_edge(1) == sb.nearest_edge(0) + apart,
+             $sformatf("lanes 0 and 1 at DAC edges %0d and %0d, want %0d apart", sb.nearest_edge(0),
+                       sb.nearest_edge(1), apart));
+  endtask
+
   task automatic test_phase();
     logic [31:0] status;
     set_seeds(4, random_seed(4), 32'd192, 32'd0, 32'd5000);
-    configure_lane(0, control_word(0, 0, 0, 1));
+    configure_lane(0, control_word(0, 0, 0, 1, 1, 1), 5, 33);
     configure_lane(1, control_word(0, 0, 0, 1));
     configure_lane(2, control_word(0, 0, 0, 1), 0, 0, coef_pack(-4, 18, -5, 0, 0));
     configure_lane(3, control_word(0, 0, 0, 1, 1));
     run_words(40);
 
-    // Lane 1's clock leads the clk_core edge that lane 0's trails, so lane 1 sends each word
+    // Lane 0's clock leads the clk_core edge that lane 1's trails, so lane 0 sends each word
     // one DAC edge early.
-    sb.check(sb.nearest_edge(0) == sb.nearest_edge(1) + 1,
-             $sformatf("straddling lanes at DAC edges %0d and %0d", sb.nearest_edge(0), sb.nearest_edge(1)));
+    check_straddle(1);
 
-    // one-word adjustment on lane 1
-    reg_write(lane_address(1, LANE_CFG), 32'(control_word(0, 0, 0, 1, 0, 0, 1)));
-    toggle_update(1);
-    check_lane_status(1);
+    // one-word adjustment on lane 0, kept until an update takes it off
+    reg_write(lane_address(0, LANE_CFG), 32'(control_word(0, 0, 0, 1, 1, 1, 1)));
+    toggle_update(0);
+    check_lane_status(0);
     run_words(40);
-    sb.check(sb.nearest_edge(0) == sb.nearest_edge(1),
-             $sformatf("aligned lanes at DAC edges %0d and %0d", sb.nearest_edge(0), sb.nearest_edge(1)));
+    check_straddle(0);
+    reg_write(lane_address(0, LANE_CFG), 32'(control_word(0, 0, 0, 1, 1, 1)));
+    run_words(40);
+    check_straddle(0);
 
     // long run near the sampling edge
     run_words(1500);
@@ -1183,15 +1348,17 @@ module ppg_tb;
     sb.slip_expected[3] = 1;
     check_lane_status(3);
     reset_lane(3);
+    toggle_update(0);
     run_words(40);
+    check_straddle(1);
   endtask
 
   // MAIN
   function automatic void set_phases();
     case (test_name)
       "phase": begin
-        phase_ps[0] = period_ps - 17;
-        phase_ps[1] = 20;
+        phase_ps[0] = 20;
+        phase_ps[1] = period_ps - 17;
         phase_ps[2] = 1;
         phase_ps[3] = period_ps / 2;
       end
@@ -1219,6 +1386,11 @@ module ppg_tb;
     write_pending = 0;
     read_pending = 0;
     core_count = 0;
+    core_releases = 0;
+    axi_long_gaps = 0;
+    axi_bad_gaps = 0;
+    axi_rise_ns = 0;
+    core_release_ns = 0;
     trigger_in = 0;
     scan_en = 0;
     scan_mode = 0;

@@ -92,7 +92,8 @@ foreach lane {0 1 2 3} {
     set_output_delay -clock tx_fclk$lane -min 75 [get_ports tx_data$lane*]
 
     # Every bit must reach the port within 75 ps of the tx_fclk edge that the same tx_wclk edge produces.
-    # Compare both on that one edge, setup and hold alike.
+    # Compare both on that one edge, setup and hold alike. The testbench asserts that every word
+    # changes with the rising tx_fclk edge of the same tx_wclk edge, never between two of them.
     set_multicycle_path 0 -setup -to [get_ports tx_data$lane*]
     set_multicycle_path -1 -hold -to [get_ports tx_data$lane*]
 }

@@ -170,6 +170,8 @@ module ppg_tb;
   // whether tx_fclk rose for it, which the DAC needs to take the word.
   int wclk_count [4];
   realtime wclk_rise_ns [4];
+  realtime fclk_rise_ns [4];
+  int window_errors [4];
   bit fclk_rose [4];
   bit fclk_high [4];
   int core_count;
@@ -183,8 +185,18 @@ module ppg_tb;
       fclk_high[k] = tx_fclk[k];
     end
 
-    always @(posedge tx_fclk[k])
+    always @(posedge tx_fclk[k]) begin
       fclk_rose[k] = 1;
+      fclk_rise_ns[k] = $realtime;
+    end
+
+    // The tx_data window is timed as setup multicycle 0 and hold -1 against
+    // tx_fclk, which holds only if every word changes with the rising tx_fclk
+    // edge that the same tx_wclk edge makes. A held tx_fclk is not judged.
+    always @(tx_data[k]) begin
+      if ($realtime - fclk_rise_ns[k] < 0.75 * period_ns && $realtime != fclk_rise_ns[k])
+        window_errors[k]++;
+    end
 
     always @(negedge tx_wclk[k]) begin
       if (sb != null && sb.capturing) begin
@@ -248,6 +260,9 @@ module ppg_tb;
   task automatic finish();
     sb.check(u_axi.protocol_errors == 0, $sformatf("%0d AXI response stability errors", u_axi.protocol_errors));
     sb.check(axi_bad_gaps == 0, $sformatf("%0d clk_axi_out edges off the clk_core grid", axi_bad_gaps));
+    for (int k = 0; k < 4; k++)
+      sb.check(window_errors[k] == 0, $sformatf("lane %0d: %0d tx_data changes away from a rising tx_fclk edge",
+                                                k, window_errors[k]));
     sb.check(axi_long_gaps <= core_releases, $sformatf("%0d long clk_axi_out cycles after %0d rst_core_n releases",
                                                       axi_long_gaps, core_releases));
     $display("checks %0d, failures %0d", sb.checks, sb.failures);

@@ -50,10 +50,12 @@ RTL_HEADERS := $(sort $(wildcard rtl/common/*.vh))
 
 ppg_lane_SOURCES ?= $(sort $(wildcard rtl/lane/*.v rtl/lane/*.sv)) $(COMMON_SOURCES)
 ppg_lane_SDC ?= constraints/ppg_lane.func.sdc
+ppg_lane_SHIFT_SDC ?= constraints/ppg_lane.shift.sdc
 ppg_lane_VIEWS_SDC ?= constraints/ppg_lane.views.sdc
 ppg_lane_CLOCKS := clk_core tx_wclk
 ppg_lane_MACRO_LEFS :=
 ppg_lane_MACRO_LIBS :=
+ppg_lane_TYPICAL_MACRO_LIBS :=
 ppg_lane_FAST_MACRO_LIBS :=
 ppg_lane_SIGNAL_LAYERS := M2-M6
 ppg_lane_CLOCK_LAYERS := M4-M6
@@ -61,11 +63,14 @@ ppg_lane_PLACE_DENSITY := 0.70
 
 ppg_top_SOURCES ?= $(sort $(wildcard rtl/top/*.v rtl/top/*.sv)) $(COMMON_SOURCES)
 ppg_top_SDC ?= constraints/ppg_top.func.sdc
+ppg_top_SHIFT_SDC ?= constraints/ppg_top.shift.sdc
+ppg_top_VIEWS_SDC := $(BUILD)/ppg_top/views.sdc
 ppg_top_CLOCKS := clk_core tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3
 LANE_VIEWS := $(BUILD)/ppg_lane/views
 ppg_top_MACRO_LEFS := $(SRAM_LEF) $(LANE_VIEWS)/ppg_lane.lef
 ppg_top_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_slow.lib
 ppg_top_MACRO_GDS := $(LANE_VIEWS)/ppg_lane.gds
+ppg_top_TYPICAL_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_typical.lib
 ppg_top_FAST_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_fast.lib
 ppg_top_SIGNAL_LAYERS := M2-M7
 ppg_top_CLOCK_LAYERS := M4-M7
@@ -189,7 +194,8 @@ $(BUILD)/$(1)/13_finish.odb: $(BUILD)/$(1)/stamps/13_finish
 # final files, also when it finds nothing.
 $(BUILD)/$(1)/stamps/14_eco: $(BUILD)/$(1)/13_finish.odb $(FLOW_COMMON) flow/eco.tcl $($(1)_SDC) $($(1)_FAST_MACRO_LIBS) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)) $(HOLD_MARGIN))
-$(BUILD)/$(1)/14_eco.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/stamps/14_eco
+$(BUILD)/$(1)/14_eco.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
+		$(BUILD)/$(1)/stamps/14_eco
 	$$(call layout_stage,$(1),14_eco,13_finish.odb,eco,$$(call corner_env,$(1)))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream.py $($(1)_MACRO_GDS)
@@ -225,24 +231,36 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# LANE VIEWS FOR THE TOP
-# From the routed lane, one session a corner, so that each timing view keeps
+# VIEWS
+# From the routed level, one session a corner, so that each timing view keeps
 # its own corner's delays, from constraints without the port drivers, which
-# the top counts itself.
-$(BUILD)/ppg_lane/stamps/views: $(BUILD)/ppg_lane/final.odb $(BUILD)/ppg_lane/final.gds $(FLOW_COMMON) flow/views.tcl \
-		$(ppg_lane_SDC) $(ppg_lane_VIEWS_SDC) FORCE
-	$(call stamp,$(call layout_settings,ppg_lane))
-$(addprefix $(LANE_VIEWS)/ppg_lane,.lef .gds _slow.lib _typical.lib _fast.lib) &: $(BUILD)/ppg_lane/stamps/views
-	@mkdir -p $(LANE_VIEWS)
-	$(call layout_stage,ppg_lane,views_slow,final.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=slow CLOCK_TREE_BUILT=1)
-	$(call layout_stage,ppg_lane,views_typical,final.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=typical \
-		CELL_LIBS="$(call corner_libs,TT)" CLOCK_TREE_BUILT=1)
-	$(call layout_stage,ppg_lane,views_fast,final.odb,views,SDC_FILE=$(ppg_lane_VIEWS_SDC) VIEW=fast \
-		CELL_LIBS="$(FAST_CELL_LIBS)" CLOCK_TREE_BUILT=1)
-	cp $(BUILD)/ppg_lane/final.gds $(LANE_VIEWS)/ppg_lane.gds
+# the level above counts itself.
+define view_rules
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(FLOW_COMMON) flow/views.tcl \
+		$($(1)_SDC) $($(1)_VIEWS_SDC) $($(1)_MACRO_LIBS) $($(1)_TYPICAL_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(addprefix $(BUILD)/$(1)/views/$(1),.lef .gds _slow.lib _typical.lib _fast.lib) &: $(BUILD)/$(1)/stamps/views
+	@mkdir -p $(BUILD)/$(1)/views
+	$$(call layout_stage,$(1),views_slow,final.odb,views,SDC_FILE=$($(1)_VIEWS_SDC) VIEW=slow CLOCK_TREE_BUILT=1)
+	$$(call layout_stage,$(1),views_typical,final.odb,views,SDC_FILE=$($(1)_VIEWS_SDC) VIEW=typical \
+		CELL_LIBS="$$(call corner_libs,TT)" MACRO_LIBS="$($(1)_TYPICAL_MACRO_LIBS)" CLOCK_TREE_BUILT=1)
+	$$(call layout_stage,$(1),views_fast,final.odb,views,SDC_FILE=$($(1)_VIEWS_SDC) VIEW=fast \
+		CELL_LIBS="$(FAST_CELL_LIBS)" MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)" CLOCK_TREE_BUILT=1)
+	cp $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).gds
 
-views-ppg_lane: $(LANE_VIEWS)/ppg_lane.lef
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 ppg_lane: views-ppg_lane
+
+# The top's constraints drive every input unconditionally, so its views take
+# a copy without those lines.
+$(ppg_top_VIEWS_SDC): $(ppg_top_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@
 
 # GDS AND PICTURE
 # The GDS is streamed from the final DEF with the cells' and macros' own
@@ -282,6 +300,38 @@ endef
 window-%:
 	$(call window,$*,$(WINDOW_STAGE))
 
+# HAND-OFF
+# Both levels' layouts, abstracts, timing views, netlists, parasitics and
+# constraints in one folder, with the top's data window at SS and FF and the
+# south pin order of the lane and of each lane in the top
+HANDOFF := $(BUILD)/handoff
+handoff_inputs = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef _slow.lib _typical.lib _fast.lib) \
+	$(addprefix $(BUILD)/$(1)/final,.v .spef .def)
+
+$(BUILD)/ppg_top/reports/final.window_slow.txt $(BUILD)/ppg_top/reports/final.window_fast.txt &: \
+		$(BUILD)/ppg_top/final.odb flow/window.tcl $(ppg_top_SDC) $(ppg_top_FAST_MACRO_LIBS)
+	$(call window,ppg_top,final)
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level))) flow/south_pins.py \
+		$(BUILD)/ppg_top/reports/final.window_slow.txt $(BUILD)/ppg_top/reports/final.window_fast.txt
+	rm -rf $(HANDOFF)
+	@set -e; for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(BUILD)/$$level/views/* $(HANDOFF)/$$level/; \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	done
+	cp $(ppg_lane_SDC) $(ppg_lane_SHIFT_SDC) $(HANDOFF)/ppg_lane/
+	cp $(ppg_top_SDC) $(ppg_top_SHIFT_SDC) $(HANDOFF)/ppg_top/
+	set -e; for corner in slow fast; do \
+		cp $(BUILD)/ppg_top/reports/final.window_$$corner.txt $(HANDOFF)/ppg_top/ppg_top.window_$$corner.txt; \
+	done
+	python3 flow/south_pins.py $(BUILD)/ppg_lane/final.def $(HANDOFF)/ppg_lane/ppg_lane.south_pins.txt
+	set -e; for lane in 0 1 2 3; do \
+		python3 flow/south_pins.py $(BUILD)/ppg_top/final.def $(HANDOFF)/ppg_top/u_lane$$lane.south_pins.txt --within u_lane$$lane; \
+	done
+.PHONY: handoff
+
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks on both levels, the lane through global placement
 # and scan stitching with its checks, and the top's early sign-off on its
@@ -290,7 +340,7 @@ ci:
 	scripts/ci_steps.sh
 
 .DELETE_ON_ERROR:
-.PHONY: all ci clean views-ppg_lane FORCE
+.PHONY: all ci clean FORCE
 all: $(LEVELS)
 FORCE:
 
@@ -299,3 +349,23 @@ clean:
 
 # OWN CHECKS
 include checks.mk
+
+# README PICTURE
+# doc/images/ppg_top.png is generated here from the top's final DEF and
+# committed with this rule
+readme-picture: $(BUILD)/ppg_top/final.def scripts/readme_picture.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(ppg_top_MACRO_LEFS)" \
+		DEF_FILE=$(BUILD)/ppg_top/final.def IMAGE=doc/images/ppg_top.png \
+		$(PICTURE_CMD) scripts/readme_picture.tcl > $(BUILD)/ppg_top/logs/readme_picture.log 2>&1
+.PHONY: readme-picture
+
+# SIGN-OFF
+# Every level to GDS, then sign-off on the lane, then on the top (which needs
+# the lane's run), then the own checks. One whole sign-off at a time.
+signoff: ppg_lane ppg_top
+	status=0; \
+	$(SIGNOFF_CMD) run signoff/ppg_lane.toml || status=1; \
+	$(SIGNOFF_CMD) run signoff/ppg_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+.PHONY: signoff

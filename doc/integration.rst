@@ -1,9 +1,9 @@
 Bintulu-PPG integration notes
 =============================
 
-Bintulu-PPG is a hard block of 530.064 x 129.6 um that sits north of the
-four DAC macros, lane K directly above DAC K. The lanes are 130.896 um wide
-on a pitch of 133.056 um. The block needs one core clock, one word clock from
+Bintulu-PPG is a hard block of 509.328 x 125.28 um that sits north of the
+four DAC macros, lane K directly above DAC K. The lanes are 125.712 um wide
+on a pitch of 127.872 um. The block needs one core clock, one word clock from
 each DAC, six resets, the management fabric's AXI4-Lite port and one supply. Its ports and
 registers are specified in *Bintulu-PPG interface*.
 
@@ -109,8 +109,8 @@ with ``tx_fclkK`` and ``tx_wclkK`` at the centre of the lane.
 
 Every data bit of a lane reaches the block edge within 75 ps of that lane's
 ``tx_fclk`` rising edge, at SS and at FF, as each lane's window report shows.
-In the first routed lane the bits arrive between -43.7 and +31.4 ps of
-``tx_fclk`` at SS and between -21.2 and +22.3 ps at FF. The DAC captures on
+In the lane routed at 62% the bits arrive between -49.2 and +33.7 ps of
+``tx_fclk`` at SS and between -21.3 and +22.4 ps at FF. The DAC captures on
 the falling edge with 100 ps setup and 80 ps hold. With a 50% duty cycle the
 falling edge comes 428.5 ps after the rising edge, which leaves for the
 chip's wiring between block edge and DAC:

@@ -339,9 +339,12 @@ count nearest 27,000 within the accepted range of 3 to 5, so ``FIR_TAPS`` is
 3. At three taps the lane has 5,882 flops. The run record "First synthesis
 and the FIR tap count" gives the split by unit.
 
-The outline is sized from the three-tap lane after placement and repair, not
-from the synthesized netlist, because the placed area already holds the scan
-flops, the tap cells and the placement repair.
+The first outline was sized from the three-tap lane after placement and
+repair, with 10% of the placed cells (4,729 um2) allowed for clock, hold and
+repair buffers: a core of 8,390 um2. Routed, that lane measured 57%
+utilization, because its buffers added about 1% of cell area. We sized the
+outline again from the routed cells, which already hold the scan flops,
+taps, clock tree and repair:
 
 .. list-table::
    :header-rows: 1
@@ -349,39 +352,30 @@ flops, the tap cells and the placement repair.
    * - Part
      - Basis
      - Area
-   * - placed cells
-     - three-tap lane after placement repair, tap cells included
-     - 4,729 um2
-   * - clock, hold and repair buffers
-     - 10% of the placed cells
-     - 473 um2
-   * - cells at sign-off
-     -
-     - 5,202 um2
+   * - cells of the first routed lane
+     - taps included
+     - 4,774 um2
    * - core
-     - 5,202 / 0.62
-     - 8,390 um2
+     - 4,774 / 0.62
+     - 7,700 um2
 
-A 2:1 core of that area is 129.5 x 64.8 um. The core is 2,404 sites by 240
-rows (129.816 x 64.8 um, 8,412 um2), and with a 0.54 um margin on each side
-the die is 130.896 x 65.88 um. That width with a 2.16 um channel gives a lane
-pitch of 133.056 um in the top, a multiple of the 1.728 um that the site and
-the vertical tracks share, so every lane lies on the same tracks.
-
-The first routed lane measures 57% utilization, not 62%. Its clock, hold and
-repair buffers added about 1% of cell area, against the 10% we allowed.
+A 2:1 core of that area is 124.1 x 62.05 um. The core is 2,308 sites by 228
+rows (124.632 x 61.56 um, 7,672 um2), and with a 0.54 um margin on each side
+the die is 125.712 x 62.64 um. That width with a 2.16 um channel gives a lane
+pitch of 127.872 um in the top, a multiple of the 1.728 um that the site and
+the vertical tracks share, so every lane lies on the same tracks. The lane
+routed on this outline measures 62.1% (4,767 um2 of cells).
 
 Top outline
 ~~~~~~~~~~~
 
-* Width: four lanes and three channels, 4 x 130.896 + 3 x 2.16 = 530.064 um.
-* Height: the lane row (65.88 um), a broadcast band of at least 12.96 um, the
-  SRAM row (42 um) and a 7.68 um north band for the pins. The SRAM row stands
-  at y = 79.92 um, the first multiple of 2.16 um above 65.88 + 12.96 =
-  78.84 um. Rows and M4 tracks meet every 2.16 um, so the SRAMs' M4 pins lie
-  on tracks. The die is 79.92 + 42 + 7.68 = 129.6 um high.
+* Width: four lanes and three channels, 4 x 125.712 + 3 x 2.16 = 509.328 um.
+* Height: the lane row (62.64 um), a broadcast band of 12.96 um, the SRAM row
+  (42 um) and a north band for the pins. The SRAM row stands at y = 75.6 um,
+  a multiple of 2.16 um; rows and M4 tracks meet every 2.16 um, so the SRAMs'
+  M4 pins lie on tracks. The die is 125.28 um high.
 * Each SRAM group is 4 x 16.72 + 2 x 8 + 2.16 = 85 um wide, so the row takes
-  255 um of the 530. The two gaps between the groups, about 92 x 50 um each,
+  255 um of the 509. The two gaps between the groups, about 85 um wide each,
   hold the top's own logic.
 
 Pin plan
@@ -397,8 +391,8 @@ Pin plan
      - 674: ``tx_data[671:0]``, ``tx_fclk``, ``tx_wclk``
      - Symbol-major, symbol 0 at the west end, each symbol's 7 bits together
        MSB first, ``tx_fclk`` and ``tx_wclk`` at the centre. One pin per
-       0.193 um, alternating M3 and M5, so each layer has a pin every
-       0.385 um (about 10 M3 or 8 M5 tracks).
+       0.185 um, alternating M3 and M5, so each layer has a pin every
+       0.37 um (about 10 M3 or 8 M5 tracks).
    * - lane north
      - 290 at ``FIR_TAPS`` = 3: ``pat_*`` 194, ``cfg_*`` 75, handshake and
        status 8, clock and resets 3, scan 10
@@ -518,8 +512,8 @@ LVT cells. The window is checked as setup with multicycle 0 and hold with
 multicycle -1 against the generated clock on the ``tx_fclk`` port, at SS and
 FF, on every lane.
 
-Measured on the first routed lane by our window script, as the arrival of a
-data bit at its port less that of ``tx_fclk``, derates included:
+Measured on the lane routed at 62% by our window script, as the arrival of
+a data bit at its port less that of ``tx_fclk``, derates included:
 
 .. list-table::
    :header-rows: 1
@@ -529,12 +523,12 @@ data bit at its port less that of ``tx_fclk``, derates included:
      - Latest bit
      - Limits
    * - SS
-     - -43.7 ps
-     - +31.4 ps
+     - -49.2 ps
+     - +33.7 ps
      - -65 to +49 ps
    * - FF
-     - -21.2 ps
-     - +22.3 ps
+     - -21.3 ps
+     - +22.4 ps
      - -65 to +49 ps
 
 Clock tree targets

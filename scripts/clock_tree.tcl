@@ -50,6 +50,13 @@ foreach {name target} $targets {
     if {$name eq "clk_core" && "clk_axi" in [lmap other [get_property $pin clocks] {get_full_name $other}]} {
       continue
     }
+
+    # The clk_axi divider launches a clock, not data. Its registers take
+    # clk_core at the root on purpose, so that clk_axi's tree can match the
+    # rest of clk_core, and they are no sinks of the clk_core tree.
+    if {[string match {u_clocks[./]*} [get_full_name $cell]]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival < -1e6 || $arrival > 1e6} {
       continue

@@ -350,13 +350,15 @@ clean:
 # OWN CHECKS
 include checks.mk
 
-# README PICTURE
-# doc/images/ppg_top.png is generated here from the top's final DEF and
+# README PICTURES
+# doc/images/ppg_top.png (outlines of the top's final DEF) and
+# doc/images/ppg_lane.png (the routed lane, reduced) are generated here and
 # committed with this rule
-readme-picture: $(BUILD)/ppg_top/final.def scripts/readme_picture.tcl
+readme-picture: $(BUILD)/ppg_top/final.def scripts/readme_picture.tcl $(BUILD)/ppg_lane/reports/layout.png
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(ppg_top_MACRO_LEFS)" \
 		DEF_FILE=$(BUILD)/ppg_top/final.def IMAGE=doc/images/ppg_top.png \
 		$(PICTURE_CMD) scripts/readme_picture.tcl > $(BUILD)/ppg_top/logs/readme_picture.log 2>&1
+	convert $(BUILD)/ppg_lane/reports/layout.png -resize 640x -colors 64 doc/images/ppg_lane.png
 .PHONY: readme-picture
 
 # SIGN-OFF

@@ -633,6 +633,28 @@ is shared:
   0.26 A, from its supply points through M7 and the upper supply layers
   across 530 um, to the four lanes' straps, the SRAM row and its own logic.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2548bc2, with ``FIR_TAPS`` = 3 and a
+forwarded-clock delay of two LVT buffers. The outlines that follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - ``ppg_lane``
+     - 125.712 x 62.64
+     - 124.632 x 61.56 (2,308 sites by 228 rows)
+   * - ``ppg_top``
+     - 509.328 x 125.28
+     - lanes at a pitch of 127.872 um, SRAM row at y = 75.6 um
+
+From now on an RTL change needs a reason from a report, a review or a failing
+test, and its commit names it.
+
 Verification
 ------------
 

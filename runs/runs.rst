@@ -89,3 +89,21 @@ the cell area in um2.
      - 0
      - 0
      - 46,278
+   * - Lane at 62% (05)
+     - lane
+     - GDS, whole sign-off PASS
+     - +15.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,767
+   * - Top on the 62% lanes (05)
+     - top
+     - GDS
+     - +15.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 43,197

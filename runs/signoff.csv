@@ -1,0 +1,18 @@
+name,figure,value
+ppg_lane,bench_symbols_per_wclk,96
+ppg_lane,bench_workload_end_ns,7374
+ppg_lane,bench_workload_start_ns,4803
+ppg_lane,cell_area_um2,4739.9
+ppg_lane,core_area_um2,7672.35
+ppg_lane,die_area_um2,7874.6
+ppg_lane,excepted_endpoints,3024
+ppg_lane,exceptions,18
+ppg_lane,hold_slack_ns,0.009244
+ppg_lane,max_delays_ns,10.857
+ppg_lane,multicycles,-1
+ppg_lane,period_ns,0.857
+ppg_lane,power_mw,15.6487
+ppg_lane,setup_slack_ns,0.030845
+ppg_lane,synth_cells,26659
+ppg_lane,timed_endpoints,24876
+ppg_lane,wire_length_um,187788

@@ -160,7 +160,10 @@ Second review
        restart the buffer. Detection is open, because any per-lane decision
        against ``clk_core`` has a phase discontinuity and a lane near it
        cannot be told apart by its start distance.
-     - see note
+     - Still open and listed. Bench run ``phase`` checks the adjustment,
+       which now acts at the next word marked first without sampling the
+       buffer again; detection of a misaligned lane has no test, because the
+       design cannot detect it.
    * - S2
      - After ``rst_core_n`` alone the update bits return to 0 while the lanes
        keep their acknowledge. A lane with an odd number of earlier updates
@@ -171,7 +174,9 @@ Second review
        its acknowledge to the synchronized update bit, and only then raises
        ``sts_ready``. The register file treats a lane that is not ready as
        busy.
-     - see note
+     - Fixed. Bench run ``reset_core`` configures lane 2 with two updates and
+       the other lanes with one, pulses ``rst_core_n`` alone mid-run, and
+       checks that every lane then runs the reset configuration.
    * - S3
      - Reset synchronizers ended in their asynchronously cleared flops, so an
        assertion reached synchronous-reset logic at any point in the cycle,
@@ -180,7 +185,9 @@ Second review
      - high
      - Each synchronizer ends in a plain flop, so both edges of every
        functional reset are launched by the clock and timed.
-     - see note
+     - Fixed. Setup and recovery of the plain flop's paths are in sign-off
+       timing; the four-state reset simulation (``make check-reset``) checks
+       that no control output is unknown after each reset.
    * - S4
      - Seeds stayed valid after a later write of ``POLY``, ``SEED0`` or an
        offset, so an update loaded seeds computed for another polynomial or
@@ -190,7 +197,9 @@ Second review
      - Any accepted write of ``POLY``, ``SEED0`` or ``OFFSET1`` to ``OFFSET3``
        clears seeds valid, and every ``UPDATE`` checks that the lane's seed is
        not zero over the polynomial's length.
-     - see note
+     - Fixed. Bench run ``seeds`` checks that seeds valid clears after writes
+       of ``POLY``, ``SEED0`` and an offset, and that a zero seed is refused
+       at ``SEED0`` and at ``UPDATE``.
    * - S5
      - A store access accepted just before ``rst_core_n`` asserts loses its
        ``clk_core`` side and never gets a response, which hangs the AXI bus.
@@ -198,4 +207,7 @@ Second review
      - AXI channel state survives ``rst_core_n``, and the interrupted access
        completes with SLVERR after the release. The addressed store word is
        then unspecified and the other words are unchanged.
-     - see note
+     - Fixed. Bench run ``reset_core`` asserts ``rst_core_n`` while a
+       register read, a staging write and a ``STORE_CMD`` write are each in
+       flight, and checks exactly one response to each, SLVERR unless it was
+       already on the bus.

@@ -1221,6 +1221,30 @@ module ppg_tb;
     for (int k = 0; k < 4; k++)
       wait_lane_ready(k);
     check_registers();
+
+    // store write in flight at a reset; the word it addressed is left
+    // unspecified and is never read again
+    responses = u_axi.write_responses;
+    fork
+      u_axi.write(REG_STORE_CMD, 32'h8000_0384, resp, 4'hF, 1);
+      begin
+        @(u_axi.write_accepting);
+        @(posedge clk_core);
+        pulse_reset(rst_core_n, assert_ns, release_ns);
+      end
+      begin
+        @(negedge rst_core_n);
+        shown = axi_bvalid;
+        model_core_reset();
+      end
+    join
+    u_axi.take_write_response(resp);
+    wait_core(20);
+    sb.check(!shown, "store write answered before it reached the SRAMs");
+    judge_in_flight("store write", shown, resp, u_axi.write_responses - responses);
+    for (int k = 0; k < 4; k++)
+      wait_lane_ready(k);
+    check_registers();
   endtask
 
   // TEST: rst_axi_n ALONE

@@ -78,3 +78,35 @@ could reach them. What remains: two in ``u_buffer.repeat_next``, which only
 blanks the word ahead of a first as the adjustment turns on, a word that
 always has ``run`` low; one in ``u_rotator.step_q``, whose step input is
 the active step, which changes only at a first anyway.
+
+Top on the 62% lanes
+--------------------
+
+``SIGNOFF OPEN ppg_top``: 27 checks passed, among them structure and
+crossings after the fixes above and ``levels`` on the lane's passing run;
+parasitics and electrical stay open on the rows of ``signoff/pending``::
+
+    OPEN  parasitics   0 of 3 items passed
+            fail SS: 2696 of 25553 loaded nets have no or partial parasitics: tx_data0[0], ...
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 2692 ports meet logic with no buffer or pad between: tx_data0[0], ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, hold slack (worst of modes and corners)
+     - +17.4 ps, +8.4 ps
+   * - power (workload, TT; SRAMs at 5 mW each, an estimate)
+     - 168.6 mW, of which 161.8 mW in macros
+   * - static IR drop
+     - 0.98% (limit 2%)
+   * - coverage, lines and branches
+     - 99.8%, 99.1%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+
+The one survivor holds lane 0's ``tx_wclk`` copy of ``rst_core_n`` released
+one cycle early; the lane stays idle until the next first, and its ready
+status reaches the ports over AXI many cycles later.

@@ -100,7 +100,7 @@ the cell area in um2.
      - 4,767
    * - Top on the 62% lanes (05)
      - top
-     - GDS
+     - GDS, whole sign-off OPEN
      - +15.3
      - 0
      - +9.9

@@ -4,8 +4,9 @@ Bintulu-PPG design review
 The plan was reviewed before design work by engineers who had no part in it
 and who read only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets, and reported only faults they could show
-with a failing case. The plan was then fixed. A second review of the
-specification, made the same way, found the cases S1 to S5.
+with a failing case. The plan was then fixed. A second review, made by
+reading the plan and the requirements with nothing run, found the cases S1
+to S5; each now has a directed test or run.
 
 First review
 ------------

@@ -6,7 +6,7 @@ and who read only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets, and reported only faults they could show
 with a failing case. The plan was then fixed. A second review, made by
 reading the plan and the requirements with nothing run, found the cases S1
-to S5; each now has a directed test or run.
+to S5; the table gives the outcome of each.
 
 First review
 ------------

@@ -22,6 +22,9 @@ step() {
   fi
 }
 
+# REFERENCE MODEL AGAINST ITS OWN VECTORS
+step model model/check_model.sh
+
 # SIGN-OFF: FUNCTION
 step function-ppg_lane signoff run signoff/ppg_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-ppg_lane
 step function-ppg_top signoff run signoff/ppg_top.toml --only lock,design,bench,coverage --out build/signoff/ci-function-ppg_top

@@ -34,3 +34,8 @@ uncertainty_ns = [0.010, 0.300]
 [[goal]]
 figure = "bench_symbols_per_wclk"
 min = 96
+
+# Outline fixed at RTL freeze: 125.712 x 62.64 um die, lane utilization 62%
+[[goal]]
+figure = "die_area_um2"
+max = 7875

@@ -23,6 +23,7 @@ CHECK_TOP_SPEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).spef
 CHECK_LANE_SPEF ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).spef
 CHECK_TOP_DB ?= $(BUILD)/ppg_top/$(CHECK_STAGE).odb
 CHECK_LANE_DB ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).odb
+CHECK_LANE_VIEWS ?= $(BUILD)/ppg_lane/views
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT names get copies of
@@ -92,9 +93,21 @@ $(CHECKS)/flat/%.log: FORCE
 	@mkdir -p $(@D)
 	@$(call check_layout,scripts/flat_timing.tcl,$(call timing_settings,$*),$@)
 
+# The window of the top is timed as sign-off times it, on the top's database
+# with each lane by its timing view of the corner. Each run leaves a row a
+# lane for the window reports.
+# $(call window_settings,RUN,EDIT)
+window_settings = $(if $(filter ppg_top,$(call run_level,$(1))),PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_CORNER=$(call run_corner,$(1)) CHECK_MODE=$(call run_mode,$(1)) \
+	CHECK_LIBS="$(call corner_libs,$(call corner_code,$(call run_corner,$(1)))) $(SRAM_LIB) \
+	$(CHECK_LANE_VIEWS)/ppg_lane_$(call run_corner,$(1)).lib" \
+	CHECK_SDC=constraints/ppg_top.$(call run_mode,$(1)).sdc CHECK_EDIT=$(2) \
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF),$(call timing_settings,$(1),$(2)))
+
 $(CHECKS)/window/%.log: FORCE
 	@mkdir -p $(@D)
-	@$(call check_layout,scripts/window.tcl,$(call timing_settings,$*),$@)
+	@rm -rf $(CHECKS)/window/$*.parts
+	@$(call check_layout,scripts/window.tcl,$(call window_settings,$*) WINDOW_PARTS=$(CHECKS)/window/$*.parts,$@)
 
 $(CHECKS)/clocks/%.log: FORCE
 	@mkdir -p $(@D)
@@ -105,7 +118,7 @@ check-flat-timing: $(addprefix $(CHECKS)/flat/,$(addsuffix .log,$(FLAT_RUNS)))
 	@sh scripts/verdict.sh $^
 
 check-window: $(addprefix $(CHECKS)/window/,$(addsuffix .log,$(WINDOW_RUNS)))
-	@echo "output window, $(CHECK_LANE_DB) and $(CHECK_TOP_NETLIST)"
+	@echo "output window, $(CHECK_LANE_DB) and $(CHECK_TOP_DB)"
 	@sh scripts/verdict.sh $^
 
 check-clocks: $(addprefix $(CHECKS)/clocks/,$(addsuffix .log,$(CLOCK_RUNS)))
@@ -141,9 +154,10 @@ check-bad-inputs: $(CHECK_CELLS)
 	@sed -f tests/checks/reset_undriven_bvalid.sed $(RESET_TOP_NETLIST) > $(BAD)/reset_top.v
 	@$(call reset_run,$(BAD)/reset_top.v,$(RESET_LANE_NETLIST),$(BAD)/reset.log)
 	@$(call check_layout,scripts/flat_timing.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/flat_loaded_output.tcl),$(BAD)/flat.log)
-	@$(call check_layout,scripts/window.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/window_loaded_bit.tcl),$(BAD)/window.log)
+	@$(call check_layout,scripts/window.tcl,$(call window_settings,ppg_lane.func.slow,tests/checks/window_loaded_bit.tcl),$(BAD)/window.log)
+	@$(call check_layout,scripts/window.tcl,$(call window_settings,ppg_top.func.fast,tests/checks/window_late_top_fclk.tcl),$(BAD)/window_top.log)
 	@$(call check_layout,scripts/clock_tree.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/clock_late_flop.tcl),$(BAD)/clocks.log)
 	@$(call check_layout,scripts/cell_usage.tcl,CHECK_DB=$(CHECK_TOP_DB) CHECK_EDIT=tests/checks/cells_slvt_swap.tcl,$(BAD)/cells.log)
-	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log clocks.log cells.log)
+	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log window_top.log clocks.log cells.log)
 
 .PHONY: checks check-bad-inputs $(CHECK_TARGETS)

@@ -22,7 +22,16 @@ proc no_design {} {
   exit 1
 }
 
-# One level's database, or the top's netlist with the lanes' linked in
+foreach lib $::env(CHECK_LIBS) {
+  if {![file exists $lib]} {
+    lappend ::missing "$lib does not exist"
+    no_design
+  }
+  read_liberty $lib
+}
+
+# One level's database, or the top's netlist with the lanes' linked in. A
+# database of the top takes each lane by its timing view among the libraries.
 if {[info exists ::env(CHECK_DB)]} {
   set database [input_file CHECK_DB]
   if {$database eq ""} {
@@ -37,10 +46,6 @@ if {[info exists ::env(CHECK_DB)]} {
     no_design
   }
   set ::flat 1
-}
-
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
 }
 
 # Without LEF the hierarchy links from Liberty alone, which serves timing.

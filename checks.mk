@@ -121,6 +121,23 @@ check-window: $(addprefix $(CHECKS)/window/,$(addsuffix .log,$(WINDOW_RUNS)))
 	@echo "output window, $(CHECK_LANE_DB) and $(CHECK_TOP_DB)"
 	@sh scripts/verdict.sh $^
 
+# WINDOW REPORTS
+# One report a lane, from the top's runs at SS and FF, written also where a
+# lane misses its window, so that the report shows the miss.
+WINDOW_REPORTS ?= handoff
+WINDOW_REPORT_RUNS := ppg_top.func.slow ppg_top.func.fast
+
+window-reports: $(addprefix $(CHECKS)/window/,$(addsuffix .log,$(WINDOW_REPORT_RUNS)))
+	@mkdir -p $(WINDOW_REPORTS)
+	@set -e; for lane in 0 1 2 3; do \
+		cat $(CHECKS)/window/ppg_top.func.slow.parts/window_lane$$lane.head \
+			$(foreach run,$(WINDOW_REPORT_RUNS),$(CHECKS)/window/$(run).parts/window_lane$$lane.$(call run_corner,$(run))) \
+			> $(WINDOW_REPORTS)/window_lane$$lane.txt.new; \
+		mv $(WINDOW_REPORTS)/window_lane$$lane.txt.new $(WINDOW_REPORTS)/window_lane$$lane.txt; \
+		echo "$(WINDOW_REPORTS)/window_lane$$lane.txt"; \
+	done
+	@sh scripts/verdict.sh $^
+
 check-clocks: $(addprefix $(CHECKS)/clocks/,$(addsuffix .log,$(CLOCK_RUNS)))
 	@echo "clock trees, $(CHECK_LANE_DB) and $(CHECK_TOP_NETLIST)"
 	@sh scripts/verdict.sh $^
@@ -160,4 +177,4 @@ check-bad-inputs: $(CHECK_CELLS)
 	@$(call check_layout,scripts/cell_usage.tcl,CHECK_DB=$(CHECK_TOP_DB) CHECK_EDIT=tests/checks/cells_slvt_swap.tcl,$(BAD)/cells.log)
 	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log window_top.log clocks.log cells.log)
 
-.PHONY: checks check-bad-inputs $(CHECK_TARGETS)
+.PHONY: checks check-bad-inputs window-reports $(CHECK_TARGETS)

@@ -4,10 +4,11 @@ set corner $::env(CHECK_CORNER)
 
 # TARGETS
 # Insertion and skew in ps from the clock port to the clock pins of the
-# flops, without OCV derates.
+# flops, without OCV derates. clk_axi is held to clk_core's skew, alone and
+# together with clk_core, because the paths between the two are timed.
 set targets {
   clk_core  {595 100}
-  clk_axi   {714 {}}
+  clk_axi   {714 100}
   tx_wclk   {595 80}
   tx_wclk0  {595 80}
   tx_wclk1  {595 80}
@@ -18,6 +19,7 @@ unset_timing_derate
 
 set passed 0
 set failed 0
+set measured [dict create]
 set context "$corner, $::parasitics, [llength $::lanes] lanes"
 if {!$::clock_tree_built} {
   foreach reason $::unbuilt {
@@ -76,6 +78,7 @@ foreach {name target} $targets {
     incr failed
     continue
   }
+  dict set measured $name [list $sinks $earliest $earliest_pin $latest $latest_pin]
   set skew [expr {$latest - $earliest}]
   set faults {}
   if {$latest > $insertion_limit} {
@@ -95,6 +98,25 @@ foreach {name target} $targets {
     incr failed
   }
 }
+# CORE AND REGISTER CLOCKS TOGETHER
+if {[dict exists $measured clk_core] && [dict exists $measured clk_axi]} {
+  lassign [dict get $measured clk_core] core_sinks core_earliest core_earliest_pin core_latest core_latest_pin
+  lassign [dict get $measured clk_axi] axi_sinks axi_earliest axi_earliest_pin axi_latest axi_latest_pin
+  set earliest_pin [expr {$core_earliest <= $axi_earliest ? $core_earliest_pin : $axi_earliest_pin}]
+  set latest_pin [expr {$core_latest >= $axi_latest ? $core_latest_pin : $axi_latest_pin}]
+  set skew [expr {max($core_latest, $axi_latest) - min($core_earliest, $axi_earliest)}]
+  set skew_limit [lindex [dict get $targets clk_core] 1]
+  set text [format "clk_core with clk_axi (%s): %d flops, skew %.1f ps (limit %d), earliest %s, latest %s" \
+    $context [expr {$core_sinks + $axi_sinks}] $skew $skew_limit $earliest_pin $latest_pin]
+  if {$skew <= $skew_limit && [llength $::missing] == 0} {
+    puts "$text  pass"
+    incr passed
+  } else {
+    puts "$text  FAIL ([join [concat [expr {$skew > $skew_limit ? [list "skew over $skew_limit ps"] : {}}] $::missing] {, }])"
+    incr failed
+  }
+}
+
 puts "$passed passed, $failed failed"
 if {$failed > 0 || $passed == 0} {
   exit 1

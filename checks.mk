@@ -24,6 +24,7 @@ CHECK_LANE_SPEF ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).spef
 CHECK_TOP_DB ?= $(BUILD)/ppg_top/$(CHECK_STAGE).odb
 CHECK_LANE_DB ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).odb
 CHECK_LANE_VIEWS ?= $(BUILD)/ppg_lane/views
+CHECK_TOP_DEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).def
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT names get copies of
@@ -160,8 +161,9 @@ checks:
 
 # BAD INPUTS
 # Every check must fail on its own bad input from tests/checks. The timing
-# edits go into the lane's database, and the SLVT swap into the top's, whose
-# utilization is not judged.
+# edits go into the lane's database or the top's, the SLVT swap into the
+# top's, whose utilization is not judged, and the pin order check reads a
+# copy of the top's DEF with two pins swapped.
 BAD := $(CHECKS)/bad
 
 check-bad-inputs: $(CHECK_CELLS)
@@ -176,6 +178,9 @@ check-bad-inputs: $(CHECK_CELLS)
 	@$(call check_layout,scripts/clock_tree.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/clock_late_flop.tcl),$(BAD)/clocks.log)
 	@$(call check_layout,scripts/clock_tree.tcl,$(call timing_settings,ppg_top.func.slow,tests/checks/clock_late_axi_flop.tcl),$(BAD)/clocks_axi.log)
 	@$(call check_layout,scripts/cell_usage.tcl,CHECK_DB=$(CHECK_TOP_DB) CHECK_EDIT=tests/checks/cells_slvt_swap.tcl,$(BAD)/cells.log)
-	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log window_top.log clocks.log clocks_axi.log cells.log)
+	@sed -f tests/checks/south_pins_swapped.sed $(CHECK_TOP_DEF) > $(BAD)/south_pins.def
+	@python3 flow/south_pins.py $(BAD)/south_pins.def $(BAD)/south_pins.csv > $(BAD)/south_pins.log 2>&1; \
+		echo $$? > $(BAD)/south_pins.log.status
+	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log window_top.log clocks.log clocks_axi.log cells.log south_pins.log)
 
 .PHONY: checks check-bad-inputs window-reports $(CHECK_TARGETS)

@@ -1,11 +1,29 @@
 import argparse
+import os
 import re
+import sys
+import time
+
+SYMBOLS = 96
+CODE_BITS = 7
+
+# DEF orientations, as the map of a pin shape's point (x, y)
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
 
 # ARGUMENTS
-parser = argparse.ArgumentParser(description="List the pins on a DEF's south edge from west to east.")
+parser = argparse.ArgumentParser(
+    description="List each lane's tx ports on a DEF's south edge from west to east, as CSV.")
 parser.add_argument("def_file")
 parser.add_argument("out_file")
-parser.add_argument("--within", help="only pins under this instance, as the top's ports of one lane")
 arguments = parser.parse_args()
 
 with open(arguments.def_file) as handle:
@@ -13,49 +31,91 @@ with open(arguments.def_file) as handle:
 
 # DIE AND UNITS
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE).group(1))
-die = [int(value) for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.MULTILINE).groups()]
+die = [int(value) for value in
+       re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.MULTILINE).groups()]
 south = die[1]
+lane_instances = len(re.findall(r"^\s*- \S+ ppg_lane\b", text, re.MULTILINE))
 
-# INSTANCE SPAN
-# A lane instance stands unrotated, so its span is its origin plus the
-# width of its master's outline in the DEF's own units.
-west, east = die[0], die[2]
-if arguments.within:
-    component = re.search(r"^\s*- %s (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;" % re.escape(arguments.within),
-                          text, re.MULTILINE)
-    if not component:
-        raise SystemExit(f"{arguments.within}: no unrotated instance of that name in {arguments.def_file}")
-    master, origin = component.group(1), int(component.group(2))
-    others = [int(x) for x in re.findall(r"^\s*- \S+ %s \+ (?:FIXED|PLACED) \( (-?\d+) -?\d+ \)" % re.escape(master),
-                                          text, re.MULTILINE)]
-    pitch = min([x - origin for x in others if x > origin] or [die[2] - origin])
-    west, east = origin, origin + pitch
-
-# SIGNAL PINS
+# TX PORTS
+# Lane K's ports of the top are tx_dataK[i], tx_fclkK and tx_wclkK, and a
+# lane's own carry no index. They are picked by name, since the top's
+# ports need not stand under their lane's pins.
 pins_section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.MULTILINE | re.DOTALL).group(1)
-rows = []
+lanes = {}
+faults = []
 for entry in pins_section.split(";"):
-    if "+ SPECIAL" in entry:
-        continue
     name = re.search(r"-\s+(\S+)", entry)
-    layer = re.search(r"\+ LAYER (\S+)", entry)
-    place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", entry)
-    if not (name and layer and place):
+    if not name or "+ SPECIAL" in entry:
         continue
-    x, y = int(place.group(1)), int(place.group(2))
-    low_y = y + int(re.search(r"\+ LAYER \S+ \( -?\d+ (-?\d+) \)", entry).group(1))
-    if low_y == south and west <= x < east:
-        rows.append((x, name.group(1), layer.group(1)))
+    port = name.group(1)
+    match = re.fullmatch(r"tx_(data|fclk|wclk)(\d*)(?:\[(\d+)\])?", port)
+    if not match:
+        continue
+    kind, lane, bit = match.group(1), match.group(2), match.group(3)
+    shapes = []
+    for segment in re.split(r"\+ PORT", entry):
+        place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", segment)
+        if not place:
+            continue
+        origin_x, origin_y = int(place.group(1)), int(place.group(2))
+        turn = ORIENTATIONS[place.group(3)]
+        for layer, *corners in re.findall(
+                r"\+ LAYER (\S+)(?: \+ \S+ \S+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", segment):
+            points = [turn(int(corners[0]), int(corners[1])), turn(int(corners[2]), int(corners[3]))]
+            xs = sorted(origin_x + x for x, _ in points)
+            ys = sorted(origin_y + y for _, y in points)
+            shapes.append((layer, xs, ys))
+    on_edge = [shape for shape in shapes if shape[2][0] == south]
+    if len(on_edge) != 1:
+        faults.append(f"{port}: {len(on_edge)} shapes on the south edge")
+        continue
+    layer, xs, _ = on_edge[0]
+    lanes.setdefault(lane, []).append({
+        "port": port, "kind": kind, "bit": None if bit is None else int(bit),
+        "x": (xs[0] + xs[1]) / 2, "width": xs[1] - xs[0], "layer": layer})
 
-if not rows:
-    raise SystemExit(f"no pins on the south edge of {arguments.def_file}")
+# ORDER
+# Lanes stand west to east in DAC order, none reaching into the next. Each
+# lane is symbol-major from the west, its code bits MSB first, with the two
+# clocks between symbols 47 and 48.
+if not lanes:
+    faults.append("no tx ports on the south edge")
+indices = sorted(lanes, key=lambda lane: int(lane) if lane else -1)
+if indices != [""] and indices != [str(index) for index in range(lane_instances)]:
+    faults.append(f"lanes {', '.join(indices)} for {lane_instances} lane instances")
+data_order = [CODE_BITS * symbol + bit for symbol in range(SYMBOLS) for bit in reversed(range(CODE_BITS))]
+centre = CODE_BITS * SYMBOLS // 2
+for lane in indices:
+    ports = sorted(lanes[lane], key=lambda port: port["x"])
+    label = f"lane {lane}" if lane else "the lane"
+    data = [port["bit"] for port in ports if port["kind"] == "data"]
+    clocks = [position for position, port in enumerate(ports) if port["kind"] != "data"]
+    if sorted(data) != list(range(SYMBOLS * CODE_BITS)) or len(clocks) != 2:
+        faults.append(f"{label}: {len(data)} data bits and {len(clocks)} clocks, not {SYMBOLS * CODE_BITS} and 2")
+        continue
+    if data != data_order:
+        first = next(position for position, (found, wanted) in enumerate(zip(data, data_order)) if found != wanted)
+        faults.append(f"{label}: data bit {data[first]} stands where bit {data_order[first]} belongs")
+    if clocks != [centre, centre + 1]:
+        faults.append(f"{label}: clocks at positions {clocks[0]} and {clocks[1]}, not {centre} and {centre + 1}")
+for west, east in zip(indices, indices[1:]):
+    if max(port["x"] for port in lanes[west]) >= min(port["x"] for port in lanes[east]):
+        faults.append(f"lane {west} reaches into lane {east}")
+
+if faults:
+    sys.exit(f"{arguments.def_file}: " + "; ".join(faults[:8]))
 
 # LIST
+# Bit b of symbol s is tx_data[7s+b], so each data row carries both.
 with open(arguments.out_file, "w") as out:
-    out.write(f"# Generated by flow/south_pins.py from {arguments.def_file}; do not edit.\n")
-    if arguments.within:
-        out.write(f"# Pins under {arguments.within}, x in the top's coordinates.\n")
-    out.write(f"# {'pin':<16} {'layer':<5} {'x_um':>10}\n")
-    for x, name, layer in sorted(rows):
-        out.write(f"{name:<18} {layer:<5} {x / units:>10.3f}\n")
-print(f"{arguments.out_file}: {len(rows)} pins")
+    written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(arguments.def_file)))
+    out.write(f"# Generated by flow/south_pins.py (make south-pins) from {arguments.def_file}, "
+              f"written {written}; do not edit.\n")
+    out.write("lane,order,port,symbol,code_bit,x_um,layer,width_um\n")
+    for lane in indices:
+        ports = sorted(lanes[lane], key=lambda port: port["x"])
+        for order, port in enumerate(ports):
+            symbol, code_bit = ("", "") if port["bit"] is None else divmod(port["bit"], CODE_BITS)
+            out.write(f"{lane},{order},{port['port']},{symbol},{code_bit},"
+                      f"{port['x'] / units:.4f},{port['layer']},{port['width'] / units:.4f}\n")
+print(f"{arguments.out_file}: {len(indices)} lanes, {sum(len(ports) for ports in lanes.values())} ports")

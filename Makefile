@@ -301,36 +301,44 @@ window-%:
 	$(call window,$*,$(WINDOW_STAGE))
 
 # HAND-OFF
-# Both levels' layouts, abstracts, timing views, netlists, parasitics and
-# constraints in one folder, with the top's data window at SS and FF and the
-# south pin order of the lane and of each lane in the top
+# Both levels' layouts, abstracts, timing views and parasitics of each
+# corner, netlists and the constraints of both modes in one folder, with
+# each lane's window report and the south-edge pin order of the top, which
+# are kept in handoff/ too
 HANDOFF := $(BUILD)/handoff
-handoff_inputs = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef _slow.lib _typical.lib _fast.lib) \
-	$(addprefix $(BUILD)/$(1)/final,.v .spef .def)
+HANDOFF_CORNERS := slow typical fast
+handoff_inputs = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef) $(BUILD)/$(1)/final.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$(1)/views/$(1)_$(corner),.lib .spef))
 
-$(BUILD)/ppg_top/reports/final.window_slow.txt $(BUILD)/ppg_top/reports/final.window_fast.txt &: \
-		$(BUILD)/ppg_top/final.odb flow/window.tcl $(ppg_top_SDC) $(ppg_top_FAST_MACRO_LIBS)
-	$(call window,ppg_top,final)
+# Each view session writes its corner's parasitics beside its timing view.
+define parasitics_rule
+$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef): $(BUILD)/$(1)/views/$(1).lef
+	@test -s $$@ || { echo "$$@ was not written by its view session"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call parasitics_rule,$(level))))
 
-handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level))) flow/south_pins.py \
-		$(BUILD)/ppg_top/reports/final.window_slow.txt $(BUILD)/ppg_top/reports/final.window_fast.txt
+# The pin order is read from the top's final DEF as it stands.
+SOUTH_PINS ?= handoff/south_pins.csv
+
+south-pins:
+	python3 flow/south_pins.py $(BUILD)/ppg_top/final.def $(SOUTH_PINS).new
+	mv $(SOUTH_PINS).new $(SOUTH_PINS)
+
+# The window reports and the pin order are written once the views are in
+# place, since the reports time the top with the lanes' views.
+handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) window-reports south-pins
 	rm -rf $(HANDOFF)
 	@set -e; for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(BUILD)/$$level/views/* $(HANDOFF)/$$level/; \
-		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+		mkdir -p $(HANDOFF)/$${level}; \
+		cp $(call handoff_inputs,$${level}) $(HANDOFF)/$${level}/; \
+		mv $(HANDOFF)/$${level}/final.v $(HANDOFF)/$${level}/$${level}.v; \
 	done
 	cp $(ppg_lane_SDC) $(ppg_lane_SHIFT_SDC) $(HANDOFF)/ppg_lane/
 	cp $(ppg_top_SDC) $(ppg_top_SHIFT_SDC) $(HANDOFF)/ppg_top/
-	set -e; for corner in slow fast; do \
-		cp $(BUILD)/ppg_top/reports/final.window_$$corner.txt $(HANDOFF)/ppg_top/ppg_top.window_$$corner.txt; \
-	done
-	python3 flow/south_pins.py $(BUILD)/ppg_lane/final.def $(HANDOFF)/ppg_lane/ppg_lane.south_pins.txt
-	set -e; for lane in 0 1 2 3; do \
-		python3 flow/south_pins.py $(BUILD)/ppg_top/final.def $(HANDOFF)/ppg_top/u_lane$$lane.south_pins.txt --within u_lane$$lane; \
-	done
-.PHONY: handoff
+	cp $(WINDOW_REPORTS)/window_lane*.txt $(SOUTH_PINS) $(HANDOFF)/ppg_top/
+	python3 flow/south_pins.py $(BUILD)/ppg_lane/final.def $(HANDOFF)/ppg_lane/south_pins.csv
+.PHONY: handoff south-pins
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks on both levels, the lane through global placement

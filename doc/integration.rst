@@ -1,7 +1,7 @@
 Bintulu-PPG integration notes
 =============================
 
-Bintulu-PPG is a hard block of 509.328 x 125.28 um that sits north of the
+Bintulu-PPG is a hard block of 509.328 x 129.6 um that sits north of the
 four DAC macros, lane K directly above DAC K. The lanes are 125.712 um wide
 on a pitch of 127.872 um. The block needs one core clock, one word clock from
 each DAC, six resets, the management fabric's AXI4-Lite port and one supply. Its ports and
@@ -102,18 +102,17 @@ the reset synchronizers are not on any chain.
 DAC interface
 -------------
 
-Each lane drives ``tx_dataK[671:0]`` and ``tx_fclkK`` on the south edge.
-Symbol ``s`` (0 first in time) is ``tx_dataK[7s+6:7s]``. The pins run in
-symbol order from west to east, each symbol's seven bits together MSB first,
-with ``tx_fclkK`` and ``tx_wclkK`` at the centre of the lane.
+Each lane drives ``tx_dataK[671:0]`` and ``tx_fclkK`` on the south edge and
+takes ``tx_wclkK`` there. Lane K's 96 DAC codes of 7 bits leave on
+``tx_dataK``, and symbol ``s`` (0 to 95, symbol 0 first in time) is
+``tx_dataK[7s+6:7s]``. Bit ``b`` of the code of symbol ``s`` is therefore
+``tx_dataK[7s+b]``, with bit 6 the MSB.
 
 Every data bit of a lane reaches the block edge within 75 ps of that lane's
-``tx_fclk`` rising edge, at SS and at FF, as each lane's window report shows.
-In the lane routed at 62% the bits arrive between -49.2 and +33.7 ps of
-``tx_fclk`` at SS and between -21.3 and +22.4 ps at FF. The DAC captures on
-the falling edge with 100 ps setup and 80 ps hold. With a 50% duty cycle the
-falling edge comes 428.5 ps after the rising edge, which leaves for the
-chip's wiring between block edge and DAC:
+``tx_fclk`` rising edge, at SS and at FF. The DAC captures on the falling
+edge with 100 ps setup and 80 ps hold. With a 50% duty cycle the falling
+edge comes 428.5 ps after the rising edge, which leaves for the chip's
+wiring between block edge and DAC:
 
 * Setup, 428.5 - 75 - 100 = 253.5 ps.
 * Hold, (857 - 75) - 428.5 - 80 = 273.5 ps.
@@ -122,6 +121,87 @@ The chip must route each lane's 673 wires so that the skew between any data
 bit and ``tx_fclk`` at the DAC stays within these margins. Every 1% of
 duty-cycle error in ``tx_wclk`` moves the falling edge by 8.6 ps and takes
 that much from one side.
+
+South-edge pin order
+~~~~~~~~~~~~~~~~~~~~
+
+The lanes stand on the south edge in the order of the DAC macros below
+them, lane 0 at the west end and lane 3 at the east end, and no lane's
+ports reach into its neighbour's span. Within a lane the ports are
+symbol-major: symbol 0 at the west end, each symbol's seven code bits
+together with bit 6 first, and ``tx_fclkK`` and ``tx_wclkK`` at the centre,
+between symbols 47 and 48. The pins alternate between M3 and M5.
+
+Every ``tx_dataK`` bit and ``tx_fclkK`` leaves through a buffer of the top
+in a band under the lane, and ``tx_wclkK`` reaches the lane by a wire. Each
+port stands on the die edge straight below its lane pin, on the pin's layer.
+
+``handoff/south_pins.csv`` lists all 2,696 ports, west to east within each
+lane, and ``make south-pins`` writes it again from the top's final DEF. It
+picks each lane's ports by name and refuses a DEF in which a port is
+missing, lanes interleave or the order above is broken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``lane``
+     - K, the DAC that the port serves
+   * - ``order``
+     - position within the lane, from 0 at the west end
+   * - ``port``
+     - port name
+   * - ``symbol``, ``code_bit``
+     - s and b of ``tx_dataK[7s+b]``, empty for the two clocks
+   * - ``x_um``
+     - centre of the pin in the top's coordinates
+   * - ``layer``, ``width_um``
+     - pin layer and width along the edge
+
+Window reports
+~~~~~~~~~~~~~~
+
+``handoff/window_laneK.txt`` gives, for lane K at SS and at FF, the earliest
+and the latest of its 672 bits against the rising edge of ``tx_fclkK`` at
+the block edge, the names of those bits, their margins to -75 and +75 ps,
+and the hold and setup slack after uncertainty. ``make window-reports``
+writes them from the top's final database, with each lane by its timing
+view of the corner, the top's SPEF, 5% early and late derates and each
+corner in a session of its own, which is how sign-off times these ports.
+
+In the reports of the first top with the port band (commit 4ef3f36) the bits
+of every lane arrive at their ports as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest bit
+     - Latest bit
+     - Hold slack
+     - Setup slack
+   * - SS
+     - -48.2 ps
+     - +38.3 ps
+     - 16.8 ps
+     - 11.0 ps
+   * - FF
+     - -21.7 ps
+     - +24.8 ps
+     - 43.3 ps
+     - 24.5 ps
+
+On the same layout, ``signoff run signoff/ppg_top.toml --only slack`` gave
+13.2 ps setup and 19.1 ps hold at SS, and 25.4 ps setup and 44.3 ps hold at
+FF, on the same bits. The reports read 1 to 2.4 ps less, because the
+router's timer gives no reconvergence credit for the ``tx_wclkK`` port's
+driver and wire, which data and ``tx_fclkK`` share, where sign-off credits
+about 2.2 ps at SS. Timed flat, with the lanes' netlists, the bits show
+about 15 ps more margin on each side, because the lane's clock tree that
+feeds both the output row and the ``tx_fclk`` gate is then credited as
+well. A lane's timing view gives the data and ``tx_fclk`` as separate arcs,
+so the reports and sign-off leave that credit out.
 
 North-edge timing
 -----------------
@@ -152,40 +232,69 @@ The block has one supply (``VDD``, ``VSS``) with no power domains. The chip
 feeds the top's supply straps above M7. The static drop inside the block is
 at most 3% per rail (1% in each lane, 2% in the top), so the chip's own drop
 up to those straps comes on top of it. The estimated draw is about 185 mW at
-TT (0.26 A at 0.7 V), counting every SRAM as read every cycle.
+TT (0.26 A at 0.7 V), counting every SRAM as read every cycle at 5 mW. That
+figure and the static drop rest on the SRAM's typical-only view and are
+estimates.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view of both levels from the final databases
+and collects them in ``build/handoff/ppg_lane`` and ``build/handoff/ppg_top``.
+It writes the window reports and the pin order into ``handoff/`` again on
+the way. Each timing view and its SPEF is written in a session with one
+corner's libraries loaded, from constraints without the port drivers.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Corners or modes
+     - Files
+     - Corner or mode
+     - Target
    * - GDS
-     - lane, top (lanes merged)
+     - ``LEVEL.gds``; the top's holds the lanes
      -
+     - ``make views-LEVEL``
    * - LEF abstract
-     - lane, top
+     - ``LEVEL.lef``
      -
+     - ``make views-LEVEL``
    * - Liberty timing view
-     - lane, top
-     - SS and FF, one corner a file
-   * - Verilog netlist
-     - lane, top
-     -
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C), ``func``
+     - ``make views-LEVEL``
    * - SPEF
-     - lane, top
-     - one set, since the kit has one RC set
-   * - SDC
-     - lane, top
-     - ``func`` and ``shift``
-   * - Window report
-     - each lane
-     - SS and FF
-   * - South-edge pin order
-     - top
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - SS, TT, FF
+     - ``make views-LEVEL``
+   * - Verilog netlist
+     - ``LEVEL.v``
      -
+     - ``make LEVEL``
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``func``, ``shift``
+     - committed in ``constraints/``
+   * - Window reports
+     - ``window_lane0.txt`` to ``window_lane3.txt``
+     - SS and FF, ``func``
+     - ``make window-reports``
+   * - South-edge pin order
+     - ``south_pins.csv`` (the top's); the lane's own in ``ppg_lane``
+     -
+     - ``make south-pins``
+
+Notes on the views:
+
+* The kit's extraction rules hold one RC model, so the three SPEF files of a
+  level carry the same parasitics. The top's SPEF covers its own nets, and
+  each lane instance takes the lane's SPEF.
+* The SRAM (``fakeram_256x64``) has a typical Liberty view only, timed with
+  10% derate each way. The top's SS and FF views and every figure of a path
+  through the pattern store are therefore estimates, as are the power and
+  IR-drop figures. No ``tx`` port path touches the SRAM.
+* Both modes' SDC source the sign-off helper ``/opt/signoff/sdc.tcl`` for
+  the port budgets, which count from the mean clock arrival at the
+  registers. A chip flow without it must set those budgets as plain input
+  and output delays.

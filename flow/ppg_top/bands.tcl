@@ -1,5 +1,99 @@
 source $::env(FLOW_DIR)/regions.tcl
 
+# PORT BAND
+# Each tx_data and tx_fclk pin of a lane drives its port through a buffer of
+# the top, placed in the band straight below the pin. Pins alternate over
+# the band's rows from west to east, so that buffers of one row stand 1.5 um
+# apart. Data and forwarded clock take the same cell and the same pattern
+# of wires, so that their delays track. The cell is the LVT BUFx4f, whose
+# rise and fall differ by 1.4 ps at the port load where BUFx4's differ by
+# 5.7 ps, since a data bit's fall is compared with the forwarded clock's
+# rise. The buffers are fixed and kept, since repair would otherwise size
+# them one by one.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set band_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set band_width [$band_master getWidth]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set band_rows 8
+set band_buffers 0
+
+set orients [dict create]
+foreach row [$block getRows] {
+  dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# Taps already stand in the band's rows, and a buffer that meets one moves
+# to the nearer side of it.
+set taps {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] ne "BLOCK" && [$box yMax] <= $band_rows * $row_height} {
+    dict lappend taps [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax]]
+  }
+}
+foreach lane [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "ppg_lane" ? [$inst getName] : [continue]}}]] {
+  set inst [$block findInst $lane]
+  lassign [$inst getOrigin] lane_x lane_y
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    if {[$box yMin] > 0} {
+      continue
+    }
+    lappend pins [list [expr {$lane_x + ([$box xMin] + [$box xMax]) / 2}] $iterm]
+  }
+  set index 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x iterm
+    set port_net [$iterm getNet]
+    set name [string map {[ _ ] {}} [[lindex [$port_net getBTerms] 0] getName]]
+    set buffer [odb::dbInst_create $block $band_master port_band_$name]
+    set lane_net [odb::dbNet_create $block port_band_${name}_in]
+    $iterm disconnect
+    $iterm connect $lane_net
+    [$buffer findITerm A] connect $lane_net
+    [$buffer findITerm Y] connect $port_net
+    set row [expr {$index % $band_rows}]
+    set left [expr {$site_width * round(double($x - $band_width / 2) / $site_width)}]
+    if {[dict exists $taps $row]} {
+      foreach tap [dict get $taps $row] {
+        lassign $tap tap_left tap_right
+        if {$left < $tap_right && $tap_left < $left + $band_width} {
+          if {$x > ($tap_left + $tap_right) / 2 || $tap_left < $band_width} {
+            set left $tap_right
+          } else {
+            set left [expr {$tap_left - $band_width}]
+          }
+        }
+      }
+    }
+    $buffer setOrient [dict get $orients [expr {$row * $row_height}]]
+    $buffer setLocation $left [expr {$row * $row_height}]
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    $lane_net setDoNotTouch 1
+    $port_net setDoNotTouch 1
+    incr index
+    incr band_buffers
+  }
+}
+global_connect
+puts "port band: $band_buffers buffers"
+
+# The band is kept for the port buffers. Its blockage is soft, since taps
+# and buffers stand under it, so global placement leaves it out and only
+# legalization may still use it.
+set band_blockage [odb::dbBlockage_create $block 0 0 [[$block getDieArea] xMax] [expr {$band_rows * $row_height}]]
+$band_blockage setSoft
+
 # TOP REGIONS
 # Each broadcast register stands over its lane, between the lane and the SRAM
 # row. The seed jump engine takes the west gap of the SRAM row and the AXI

@@ -16,8 +16,9 @@ foreach inst [$block getInsts] {
 # latency the timing views give, so the tree is balanced against it. The
 # 30 ps bound keeps each broadcast register close to its lane's input
 # register. clk_axi is built behind the divider and its scan mux.
-# Each tx_wclk port meets its lane's pin at the die edge, where a buffer has
-# no room, so the tree builder leaves these nets alone.
+# Each tx_wclk port reaches its lane's pin over 3.2 um of wire across the
+# port band, which needs no buffer, so the tree builder leaves these nets
+# alone.
 set_cts_config -skip_nets {tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3}
 clock_tree_synthesis -max_skew 30 -buf_list $clock_buffers
 

@@ -1,13 +1,12 @@
 # LANES
-# Lane K stands on the south edge, west to east in DAC order, its origin on
-# the die edge so that its south pins meet the top's ports.
+# Lane K stands over the port band, west to east in DAC order.
 set block [ord::get_db_block]
 foreach lane [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "ppg_lane" ? [$inst getName] : [continue]}}]] {
   if {![regexp {u_lane([0-9])$} $lane -> index]} {
     error "lane instance $lane has no index"
   }
-  place_macro -macro_name $lane -location [list [expr {$index * $lane_pitch}] 0] -orientation R0 -exact
+  place_macro -macro_name $lane -location [list [expr {$index * $lane_pitch}] $port_band] -orientation R0 -exact
 }
 
 # SRAM ROW

@@ -4,8 +4,9 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # SOUTH EDGE
-# Each lane port of the top sits on its lane's own south pin, on the same
-# layer, so that the two meet at the die edge.
+# Each lane port of the top stands on the die edge straight below its lane's
+# own pin, on the same layer, so that the wires through the port band run
+# on the pin's own track.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ppg_lane"} {
     continue

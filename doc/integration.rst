@@ -198,7 +198,8 @@ FF, on the same bits. The reports read 1 to 2.4 ps less, because the
 router's timer gives no reconvergence credit for the ``tx_wclkK`` port's
 driver and wire, which data and ``tx_fclkK`` share, where sign-off credits
 about 2.2 ps at SS. Timed flat, with the lanes' netlists, the bits show
-about 15 ps more margin on each side, because the lane's clock tree that
+about 15 ps more margin on each side at SS and 8 ps at FF (26.8 ps setup
+and 32.0 ps hold at SS), because the lane's clock tree that
 feeds both the output row and the ``tx_fclk`` gate is then credited as
 well. A lane's timing view gives the data and ``tx_fclk`` as separate arcs,
 so the reports and sign-off leave that credit out.

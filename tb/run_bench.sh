@@ -2,13 +2,15 @@
 # Usage, from the project's root: tb/run_bench.sh [plusargs of one run]
 set -e
 
-build=build/bench/verilator
+# BENCH_DIR moves the build and logs out of build/bench
+folder=${BENCH_DIR:-build/bench}
+build=$folder/verilator
 period=0.857
-mkdir -p build/bench
+mkdir -p "$folder"
 
 # The kit ships RVT cell models only; the other threshold flavours behave alike.
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-cells=build/bench/cells.v
+cells=$folder/cells.v
 for file in "$kit"/asap7sc7p5t_INVBUF_RVT_*.v "$kit"/asap7sc7p5t_AO_RVT_*.v "$kit"/asap7sc7p5t_SEQ_RVT_*.v; do
   cat "$file"
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file"
@@ -31,11 +33,11 @@ status=0
 for run in $runs; do
   name=${run#+test=}
   start=$(date +%s.%N)
-  "$build/ppg_tb" "$run" "+period_ns=$period" > "build/bench/$name.log" 2>&1 || true
+  "$build/ppg_tb" "$run" "+period_ns=$period" > "$folder/$name.log" 2>&1 || true
   end=$(date +%s.%N)
-  verdict=$(grep -v '^- ' "build/bench/$name.log" | tail -1)
+  verdict=$(grep -v '^- ' "$folder/$name.log" | tail -1)
   printf '%-12s %-11s %5.1f s  %s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)" \
-    "$(grep -m1 '^checks' "build/bench/$name.log")"
+    "$(grep -m1 '^checks' "$folder/$name.log")"
   [ "$verdict" = "BENCH PASS" ] || status=1
 done
 exit $status

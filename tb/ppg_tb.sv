@@ -1245,6 +1245,141 @@ module ppg_tb;
     for (int k = 0; k < 4; k++)
       wait_lane_ready(k);
     check_registers();
+    check_release_timing();
+  endtask
+
+  // LANE READY AFTER A RELEASE
+  // A lane's tx_wclk side sees either of its resets three tx_wclk cycles after
+  // its reset input rises. The lanes' rst_core_n input rises one clk_core cycle
+  // after the register file leaves reset, and the register file takes its
+  // first access at the next clk_axi edge. An rst_wclkK_n released one
+  // clk_core cycle after a clk_axi edge stands at the same point of both
+  // grids, so the lane must show ready the same number of clk_axi cycles
+  // after the first access in both cases. One status read a pulse, each a
+  // cycle later than the last, finds that cycle exactly.
+  localparam int READY_CYCLES = 12;
+  int ready_seen [2][4][READY_CYCLES];    // by reset kind, lane and clk_axi cycle; -1 not read
+  realtime write_edge_ns;
+  realtime read_edge_ns;
+
+  // The first access is a write of the lane's rotation, refused while the lane
+  // is not ready. The status read goes with it, or offset cycles after it.
+  task automatic access_after_release(int lane, int offset, output logic [31:0] status);
+    fork
+      reg_write(lane_address(lane, LANE_ROTATE), 7);
+      begin
+        @(u_axi.write_accepting);
+        @(posedge clk_axi_out);
+        write_edge_ns = $realtime;
+      end
+      begin
+        if (offset > 0) begin
+          @(u_axi.write_accepting);
+          repeat (offset - 1)
+            @(posedge clk_axi_out);
+        end
+        fork
+          read_lane_status(lane, status);
+          begin
+            @(u_axi.read_accepting);
+            @(posedge clk_axi_out);
+            read_edge_ns = $realtime;
+          end
+        join
+      end
+    join
+  endtask
+
+  function automatic int axi_cycles(realtime from_ns, realtime to_ns);
+    return int'($floor((to_ns - from_ns) / (2.0 * period_ns) + 0.5));
+  endfunction
+
+  // Returns the status read's clk_axi cycle, counted from the first access.
+  task automatic release_core(int lane, int offset, output int cycle, output bit ready);
+    realtime assert_ns;
+    realtime release_ns;
+    logic [31:0] status;
+    fork
+      pulse_reset(rst_core_n, assert_ns, release_ns);
+      begin
+        @(negedge rst_core_n);
+        sb.reset_core();
+        access_after_release(lane, offset, status);
+      end
+    join
+    sb.check(write_edge_ns > release_ns && write_edge_ns < release_ns + 12.0 * period_ns,
+             $sformatf("first access %0.3f ns after the release of rst_core_n", write_edge_ns - release_ns));
+    cycle = axi_cycles(write_edge_ns, read_edge_ns);
+    ready = !status[1];
+    for (int k = 0; k < 4; k++)
+      wait_lane_ready(k);
+  endtask
+
+  // rst_wclkK_n is released one clk_core cycle after a clk_axi edge, as the lanes' rst_core_n is.
+  task automatic release_wclk(int lane, int offset, output int cycle, output bit ready);
+    realtime reference_ns;
+    logic [31:0] status;
+    #(0.2 * period_ns);
+    rst_wclk_n[lane] = 0;
+    sb.regs.not_ready[lane] = 1;
+    wait_core(RESET_CYCLES);
+    @(posedge clk_axi_out);
+    reference_ns = $realtime;
+    fork
+      begin
+        @(posedge clk_core);
+        #0.001;
+        rst_wclk_n[lane] = 1;
+      end
+      access_after_release(lane, offset, status);
+    join
+    sb.check(axi_cycles(reference_ns, write_edge_ns) == 1,
+             $sformatf("lane %0d: first access %0d clk_axi cycles after the edge ahead of its release", lane,
+                       axi_cycles(reference_ns, write_edge_ns)));
+    cycle = axi_cycles(write_edge_ns, read_edge_ns);
+    ready = !status[1];
+    sb.shadow[lane] = sb.regs.lane_cfg(lane);
+    sb.waiting[lane] = 1;
+    sb.slip_expected[lane] = 0;
+    wait_lane_ready(lane);
+  endtask
+
+  // first clk_axi cycle that reads ready, where the cycle before read not ready
+  function automatic int first_ready(int kind, int lane);
+    for (int cycle = 1; cycle < READY_CYCLES; cycle++)
+      if (ready_seen[kind][lane][cycle] == 1)
+        return (ready_seen[kind][lane][cycle - 1] == 0) ? cycle : -1;
+    return -1;
+  endfunction
+
+  task automatic check_release_timing();
+    int cycle;
+    bit ready;
+    int after_core;
+    int after_wclk;
+    foreach (ready_seen[kind, lane, index])
+      ready_seen[kind][lane][index] = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        ready = 0;
+        for (int offset = 0; offset < READY_CYCLES && !ready; offset++) begin
+          if (kind == 0)
+            release_core(lane, offset, cycle, ready);
+          else
+            release_wclk(lane, offset, cycle, ready);
+          if (cycle >= 0 && cycle < READY_CYCLES)
+            ready_seen[kind][lane][cycle] = int'(ready);
+        end
+      end
+      after_core = first_ready(0, lane);
+      after_wclk = first_ready(1, lane);
+      $display("- lane %0d ready %0d clk_axi cycles after the first access after rst_core_n, %0d after rst_wclk%0d_n",
+               lane, after_core, after_wclk, lane);
+      sb.check(after_core > 0 && after_wclk > 0, $sformatf("lane %0d: status reads missed the ready cycle", lane));
+      sb.check(after_core == after_wclk,
+               $sformatf("lane %0d ready %0d clk_axi cycles after the first access after rst_core_n, %0d after rst_wclk%0d_n",
+                         lane, after_core, after_wclk, lane));
+    end
   endtask
 
   // TEST: rst_axi_n ALONE

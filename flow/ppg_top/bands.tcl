@@ -30,7 +30,7 @@ foreach row [$block getRows] {
 set taps {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] getType] ne "BLOCK" && [$box yMax] <= $band_rows * $row_height} {
+  if {[[$inst getMaster] getType] ne "BLOCK" && [$box yMax] <= ($band_rows + 1) * $row_height} {
     dict lappend taps [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax]]
   }
 }
@@ -61,7 +61,7 @@ foreach lane [lsort -dictionary [lmap inst [$block getInsts] {
     $iterm connect $lane_net
     [$buffer findITerm A] connect $lane_net
     [$buffer findITerm Y] connect $port_net
-    set row [expr {$index % $band_rows}]
+    set row [expr {1 + $index % $band_rows}]
     set left [expr {$site_width * round(double($x - $band_width / 2) / $site_width)}]
     if {[dict exists $taps $row]} {
       foreach tap [dict get $taps $row] {
@@ -91,7 +91,7 @@ puts "port band: $band_buffers buffers"
 # The band is kept for the port buffers. Its blockage is soft, since taps
 # and buffers stand under it, so global placement leaves it out and only
 # legalization may still use it.
-set band_blockage [odb::dbBlockage_create $block 0 0 [[$block getDieArea] xMax] [expr {$band_rows * $row_height}]]
+set band_blockage [odb::dbBlockage_create $block 0 0 [[$block getDieArea] xMax] [expr {($band_rows + 1) * $row_height}]]
 $band_blockage setSoft
 
 # TOP REGIONS

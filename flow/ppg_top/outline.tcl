@@ -23,9 +23,10 @@ set die_width [expr {4 * $lane_width + 3 * $channel}]
 # of row under its 125.7 um, 2.3 rows at full density. Eight rows (2.16 um)
 # hold them at 29%, so that each can stand under its own pin with room for
 # the router, and the 1.08 um that rows keep clear of a macro lies between
-# the band and the lanes' pins.
+# the band and the lanes' pins. The row on the die edge holds only taps,
+# because its ground rail lies on the edge, where the grid puts no via.
 set band_rows 8
-set port_band [expr {$band_rows * 0.27 + 1.08}]
+set port_band [expr {($band_rows + 1) * 0.27 + 1.08}]
 # The SRAM row stands on a multiple of 2.16 um, where rows and M4 tracks
 # meet, so that the SRAMs' M4 pins lie on tracks.
 set sram_y [expr {2.16 * ceil(($port_band + $lane_height + 12.96) / 2.16)}]

@@ -285,7 +285,9 @@ and the PRBS state cross the width.
 
 The top is as wide as the lane row. From south to north:
 
-* The four lanes on the south edge, 2.16 um apart, which is the two 1.08 um
+* A port band along the south edge, with one buffer of the top for every
+  ``tx_data`` and ``tx_fclk`` pin of the lanes, straight below its pin.
+* The four lanes over the port band, 2.16 um apart, which is the two 1.08 um
   halos of neighbouring lanes.
 * A broadcast band holding each lane's broadcast register over its lane.
 * One row of the twelve SRAMs across the middle, in three groups by column.
@@ -370,10 +372,25 @@ Top outline
 ~~~~~~~~~~~
 
 * Width: four lanes and three channels, 4 x 125.712 + 3 x 2.16 = 509.328 um.
-* Height: the lane row (62.64 um), a broadcast band of 12.96 um, the SRAM row
-  (42 um) and a north band for the pins. The SRAM row stands at y = 75.6 um,
-  a multiple of 2.16 um; rows and M4 tracks meet every 2.16 um, so the SRAMs'
-  M4 pins lie on tracks. The die is 125.28 um high.
+* Height: the port band (3.51 um), the lane row (62.64 um), a broadcast band
+  of at least 12.96 um, the SRAM row (42 um) and a north band for the pins.
+  The SRAM row stands at y = 79.92 um, the first multiple of 2.16 um above
+  79.11 um; rows and M4 tracks meet every 2.16 um, so the SRAMs' M4 pins lie
+  on tracks. The die is 129.6 um high.
+* Port band: a lane's 673 buffers (LVT ``BUFx4f``, 0.432 um wide) need
+  291 um of row under its 125.7 um, 2.3 rows at full density. We give the
+  band eight rows (2.16 um), so the buffers stand at 29% and each stays under
+  its own pin, 1.5 um from the next buffer of its row. The 1.08 um that rows
+  keep clear of a macro lies between the band and the lanes, where the router
+  turns into the lanes' pins and the band's M5 straps end. The row on the
+  die edge holds only taps, because its ground rail lies on the edge, where
+  the grid puts no via. The band is then nine rows (2.43 um) and 3.51 um in
+  all. Each port stands on the die edge straight below its lane pin, on the
+  same layer, so a data bit and ``tx_fclk`` see the same cell and the same
+  wires. ``BUFx4f`` was
+  chosen over ``BUFx4`` because the window compares a data bit's fall with
+  the forwarded clock's rise, and at the 5 fF port load its rise and fall
+  differ by 1.4 ps against 5.7 ps.
 * Each SRAM group is 4 x 16.72 + 2 x 8 + 2.16 = 85 um wide, so the row takes
   255 um of the 509. The two gaps between the groups, about 85 um wide each,
   hold the top's own logic.
@@ -649,8 +666,13 @@ forwarded-clock delay of two LVT buffers. The outlines that follow from it:
      - 125.712 x 62.64
      - 124.632 x 61.56 (2,308 sites by 228 rows)
    * - ``ppg_top``
-     - 509.328 x 125.28
-     - lanes at a pitch of 127.872 um, SRAM row at y = 75.6 um
+     - 509.328 x 129.6
+     - lanes at a pitch of 127.872 um over a 3.51 um port band, SRAM row at
+       y = 79.92 um
+
+At the freeze the top was 509.328 x 125.28 um, with the lanes' pins on the
+die edge. The port band then moved the lanes 3.51 um north, without a change
+to the RTL or the lane (run record "Port band on the top").
 
 From now on an RTL change needs a reason from a report, a review or a failing
 test, and its commit names it.

@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 # latency the timing views give, so the tree is balanced against it. The
 # 30 ps bound keeps each broadcast register close to its lane's input
 # register. clk_axi is built behind the divider and its scan mux.
-# Each tx_wclk port reaches its lane's pin over 3.2 um of wire across the
+# Each tx_wclk port reaches its lane's pin over 3.5 um of wire across the
 # port band, which needs no buffer, so the tree builder leaves these nets
 # alone.
 set_cts_config -skip_nets {tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3}

@@ -189,6 +189,73 @@ module ppg_axi_master (
     end
   endtask
 
+  // Two writes to one address back to back: the second is presented in the
+  // cycle after the first is taken, and bready stays high for both responses.
+  task automatic write_pair(input logic [11:0] address, input logic [31:0] first_data,
+                            input logic [31:0] second_data, output logic [1:0] first_resp,
+                            output logic [1:0] second_resp);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    int taken;
+    int responses;
+    int waited;
+    @(tick);
+    awvalid = 1;
+    awaddr = address;
+    wvalid = 1;
+    wdata = first_data;
+    wstrb = 4'hF;
+    bready = 1;
+    address_done = 0;
+    data_done = 0;
+    taken = 0;
+    responses = 0;
+    waited = 0;
+    first_resp = DROPPED;
+    second_resp = DROPPED;
+    while ((taken < 2 || responses < 2) && waited <= TIMEOUT_CYCLES && reset_n) begin
+      @(sampled);
+      address_now = awvalid && s_awready;
+      data_now = wvalid && s_wready;
+      response_now = s_bvalid && s_reset_n;
+      if ((address_done || address_now) && (data_done || data_now))
+        -> write_accepting;
+      @(tick);
+      waited++;
+      if (response_now) begin
+        if (responses == 0)
+          first_resp = s_bresp;
+        else
+          second_resp = s_bresp;
+        responses++;
+      end
+      if (address_now || data_now)
+        accepted_ns = $realtime;
+      address_done |= address_now;
+      data_done |= data_now;
+      if (address_now)
+        awvalid = 0;
+      if (data_now)
+        wvalid = 0;
+      if (address_done && data_done) begin
+        taken++;
+        address_done = 0;
+        data_done = 0;
+        if (taken == 1) begin
+          awvalid = 1;
+          wvalid = 1;
+          wdata = second_data;
+        end
+      end
+    end
+    awvalid = 0;
+    wvalid = 0;
+    bready = 0;
+  endtask
+
   // READ
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
                       input bit hold = 0);

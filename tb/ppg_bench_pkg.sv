@@ -163,6 +163,42 @@ package ppg_bench_pkg;
       capturing = 1;
     endfunction
 
+    // For runs started back to back, the words up to the first idle word after
+    // the start's clk_core edge, and the markers before that edge, belong to
+    // the run before.
+    function void drop_earlier_run(realtime start_ns);
+      int cut;
+      int last;
+      int next;
+      foreach (captured[k]) begin
+        cut = 0;
+        while (cut < captured[k].size() && (captured_ns[k][cut] < start_ns || !is_idle(captured[k][cut])))
+          cut++;
+        last = cut - 1;
+        while (last >= 0 && is_idle(captured[k][last]))
+          last--;
+        next = cut;
+        while (next < captured[k].size() && is_idle(captured[k][next]))
+          next++;
+        check(last >= 0 && next < captured[k].size(), $sformatf("lane %0d: runs started back to back not both seen", k));
+        $display("- lane %0d: %0d idle words between runs started back to back", k, next - last - 1);
+        repeat (cut) begin
+          void'(captured[k].pop_front());
+          void'(captured_ns[k].pop_front());
+          void'(captured_cycle[k].pop_front());
+          void'(captured_fclk[k].pop_front());
+          void'(captured_fclk_high[k].pop_front());
+        end
+      end
+      while (marker_ns.size() > 0 && marker_ns[0] < start_ns) begin
+        void'(marker_ns.pop_front());
+        void'(marker_cycle.pop_front());
+      end
+      begin_ns = start_ns;
+      begin_by_trigger = 0;
+      run_cfg = shadow;
+    endfunction
+
     // EXPECTED WORDS
     function int run_loop_length();
       return int'(10'(run_loop_end - run_loop_start)) + 1;

@@ -1030,6 +1030,7 @@ module ppg_tb;
   // TEST: REPEATED RUNS AND A MID-RUN POLYNOMIAL CHANGE
   task automatic test_repeat();
     codes_t first_run [4][$];
+    realtime start_ns;
     realtime first_latency [4];
     realtime latency;
     int shorter;
@@ -1082,6 +1083,36 @@ module ppg_tb;
     sb.check_lanes();
     check_status();
     run_words(60);
+
+    // Stop and start written back to back bring a first word as near the last
+    // run word as the slave allows. Lane 0 turns the one-word adjustment on and
+    // changes its sweep step at that first word.
+    configure_lane(0, control_word(0, 0, 0, 1, 0, 1), 7, 11);
+    start_run();
+    wait_core(60);
+    reg_write(lane_address(0, LANE_CFG), 32'(control_word(0, 0, 0, 1, 0, 1, 1)));
+    reg_write(lane_address(0, LANE_STEP), 50);
+    toggle_update(0);
+    wait_core(20);
+    stop_then_start(start_ns);
+    wait_core(80);
+    stop_run();
+    sb.drop_earlier_run(start_ns);
+    sb.check_lanes();
+    check_status();
+  endtask
+
+  task automatic stop_then_start(output realtime start_ns);
+    logic [1:0] want_stop;
+    logic [1:0] want_start;
+    logic [1:0] got_stop;
+    logic [1:0] got_start;
+    want_stop = sb.model_write(REG_RUN_CMD, RUN_STOP, 4'hF);
+    want_start = sb.model_write(REG_RUN_CMD, RUN_START, 4'hF);
+    u_axi.write_pair(REG_RUN_CMD, RUN_STOP, RUN_START, got_stop, got_start);
+    sb.judge_write(REG_RUN_CMD, RUN_STOP, 4'hF, want_stop, got_stop);
+    sb.judge_write(REG_RUN_CMD, RUN_START, 4'hF, want_start, got_start);
+    start_ns = accept_edge_ns();
   endtask
 
   // RESET TASKS

@@ -359,23 +359,23 @@ clean:
 include checks.mk
 
 # README PICTURES
-# doc/images/ppg_top.png (outlines of the top's final DEF) and
-# doc/images/ppg_lane.png (the routed lane, reduced) are generated here and
-# committed with this rule
-readme-picture: $(BUILD)/ppg_top/final.def scripts/readme_picture.tcl $(BUILD)/ppg_lane/reports/layout.png
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(ppg_top_MACRO_LEFS)" \
-		DEF_FILE=$(BUILD)/ppg_top/final.def IMAGE=doc/images/ppg_top.png \
-		$(PICTURE_CMD) scripts/readme_picture.tcl > $(BUILD)/ppg_top/logs/readme_picture.log 2>&1
+# doc/images/ppg_top.png (the routed top, with the lanes as blocks) and
+# doc/images/ppg_lane.png (the routed lane) are the levels' layout pictures,
+# reduced, generated here and committed with this rule
+readme-picture: $(BUILD)/ppg_top/reports/layout.png $(BUILD)/ppg_lane/reports/layout.png
+	convert $(BUILD)/ppg_top/reports/layout.png -resize 800x -colors 64 doc/images/ppg_top.png
 	convert $(BUILD)/ppg_lane/reports/layout.png -resize 640x -colors 64 doc/images/ppg_lane.png
 .PHONY: readme-picture
 
 # SIGN-OFF
 # Every level to GDS, then sign-off on the lane, then on the top (which needs
 # the lane's run), then the own checks. One whole sign-off at a time.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: ppg_lane ppg_top
 	status=0; \
-	$(SIGNOFF_CMD) run signoff/ppg_lane.toml || status=1; \
-	$(SIGNOFF_CMD) run signoff/ppg_top.toml || status=1; \
+	$(SIGNOFF_CMD) run signoff/ppg_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) run signoff/ppg_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 .PHONY: signoff

@@ -27,7 +27,7 @@ step model model/check_model.sh
 
 # SIGN-OFF: FUNCTION
 step function-ppg_lane signoff run signoff/ppg_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-ppg_lane
-step function-ppg_top signoff run signoff/ppg_top.toml --only lock,design,bench,coverage --out build/signoff/ci-function-ppg_top
+step function-ppg_top signoff run signoff/ppg_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-ppg_top
 
 # FLOW THROUGH PLACEMENT AND ITS CHECKS
 step place-ppg_lane make place-ppg_lane

@@ -19,17 +19,17 @@ ppg_lane,wire_length_um,187788
 ppg_top,bench_symbols_per_wclk,96
 ppg_top,bench_workload_end_ns,7374
 ppg_top,bench_workload_start_ns,4803
-ppg_top,cell_area_um2,3133.45
-ppg_top,core_area_um2,31354.2
-ppg_top,die_area_um2,63808.6
+ppg_top,cell_area_um2,3549.34
+ppg_top,core_area_um2,66008.9
+ppg_top,die_area_um2,66008.9
 ppg_top,excepted_endpoints,6760
 ppg_top,exceptions,20
-ppg_top,hold_slack_ns,0.008369
+ppg_top,hold_slack_ns,0.005337
 ppg_top,max_delays_ns,12.571
 ppg_top,multicycles,-1
 ppg_top,period_ns,0.857
-ppg_top,power_mw,168.601
-ppg_top,setup_slack_ns,0.017429
+ppg_top,power_mw,169.533
+ppg_top,setup_slack_ns,0.013223
 ppg_top,synth_cells,13242
 ppg_top,timed_endpoints,25538
-ppg_top,wire_length_um,369300
+ppg_top,wire_length_um,397001

@@ -56,8 +56,9 @@ both at an SRAM (run ``ppg_top.ir2``).
 Before and after
 ----------------
 
-Top layout before the band (commit 975cb14) and with it (commit e650165),
-from sign-off's slack and the flow's window report.
+Top layout before the band (commit 975cb14) and with it (commit e650165,
+whole sign-off run of that layout). The window is the flow's report, the
+rest sign-off's figures.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +80,8 @@ from sign-off's slack and the flow's window report.
      - -21.6 to +24.8
    * - setup, hold slack (worst of modes and corners)
      - +17.4 ps, +8.4 ps
-     - +9.8 ps, +9.8 ps
-   * - detailed-route violations, overflow
+     - +13.2 ps, +5.3 ps
+   * - detailed-route violations, DRC
      - 0, 0
      - 0, 0
    * - static IR drop
@@ -88,12 +89,14 @@ from sign-off's slack and the flow's window report.
      - 0.70%
 
 All four lanes read within 0.2 ps of each other. The window's latest bit
-gained 4.3 ps at SS. Data and ``tx_fclk`` see the same cell and wires, so
-most of that is the 5% derate on the band buffer's delay. Setup lost
-7.6 ps on ``u_axi.write_data[10]`` to ``u_store.stage_data[112]``, a
-``clk_axi`` to ``clk_core`` path across the SRAM row, which now starts
-3.5 um further north. The worst hold is the scan path from ``scan_in[14]``
-into lane 2 at FF.
+moved 4.3 ps later at SS. Data and ``tx_fclk`` pass through the same cell
+and wires, so the 5% derates on the band buffer's delay account for most
+of the shift. The worst setup is now the window itself (``tx_data2[263]``
+at SS), and the worst hold is the scan path from ``scan_in[1]`` to
+``u_store.stage_data[47]`` at FF.
 
-Not checked here: the whole sign-off of this layout is in the record of the
-closing run.
+That whole run failed only ``levels`` and ``record``. The lane's GDS had
+been streamed again after the lane's own run, so no lane run had judged
+that file, and the recorded figures were still those of the layout before
+the band. The closing run (record "Closing run") builds both levels from a
+clean checkout and records the figures anew.

@@ -107,3 +107,48 @@ the cell area in um2.
      - 0
      - 0
      - 43,197
+   * - Port band, BUFx4 in rows 0 to 7 (08)
+     - top
+     - global route
+     - +5.0
+     - 0
+     - +10.2
+     - 0
+     -
+     - 43,506
+   * - Port band, BUFx4f in rows 0 to 7 (08)
+     - top
+     - GDS, IR drop failed
+     - +9.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 43,555
+   * - Port band, BUFx4f in rows 1 to 8 (08)
+     - top
+     - GDS, whole sign-off
+     - +13.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 43,618
+   * - Closing run, 50e7e41 (09)
+     - lane
+     - GDS, whole sign-off PASS
+     - +30.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,767
+   * - Closing run, 50e7e41 (09)
+     - top
+     - GDS, whole sign-off PASS
+     - +13.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 43,618

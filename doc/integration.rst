@@ -204,6 +204,10 @@ feeds both the output row and the ``tx_fclk`` gate is then credited as
 well. A lane's timing view gives the data and ``tx_fclk`` as separate arcs,
 so the reports and sign-off leave that credit out.
 
+The committed reports are those of the closing run (commit 50e7e41), and
+read within 0.1 ps of the table above: SS -48.1 to +38.4 ps and FF -21.7 to
++24.8 ps on the worst lane.
+
 North-edge timing
 -----------------
 
@@ -232,8 +236,9 @@ Power
 The block has one supply (``VDD``, ``VSS``) with no power domains. The chip
 feeds the top's supply straps above M7. The static drop inside the block is
 at most 3% per rail (1% in each lane, 2% in the top), so the chip's own drop
-up to those straps comes on top of it. The estimated draw is about 185 mW at
-TT (0.26 A at 0.7 V), counting every SRAM as read every cycle at 5 mW. That
+up to those straps comes on top of it. The estimated draw is 169.5 mW at TT
+(0.24 A at 0.7 V) in the closing run's workload, counting every SRAM as
+read every cycle at 5 mW. That
 figure and the static drop rest on the SRAM's typical-only view and are
 estimates.
 
@@ -299,3 +304,20 @@ Notes on the views:
   the port budgets, which count from the mean clock arrival at the
   registers. A chip flow without it must set those budgets as plain input
   and output delays.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout of commit 50e7e41, signed off at both levels by
+``make signoff`` from a clean checkout (run record "Closing run"). Its views
+are rebuilt by ``make signoff`` followed by ``make handoff`` at the tag
+``v1.0``; the flow repeats exactly at its fixed thread count. Known
+limitations of this release:
+
+* A lane whose ``tx_wclk`` edge lies near a ``clk_core`` edge can start one
+  word off its neighbours, and nothing at the ports shows it (interface
+  specification, "Elastic buffer"; design review, case S1).
+* Every figure that passes through the pattern store, and the power and IR
+  drop, rest on the SRAM's typical-only view and are estimates.
+* The SDC of both modes source the sign-off helper for the port budgets, as
+  noted under "Hand-off views".

@@ -300,9 +300,9 @@ Notes on the views:
   10% derate each way. The top's SS and FF views and every figure of a path
   through the pattern store are therefore estimates, as are the power and
   IR-drop figures. No ``tx`` port path touches the SRAM.
-* Both modes' SDC source the sign-off helper ``/opt/signoff/sdc.tcl`` for
-  the port budgets, which count from the mean clock arrival at the
-  registers. A chip flow without it must set those budgets as plain input
+* Both modes' SDC source the sign-off command's own Tcl file
+  (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean
+  clock arrival at the registers. A chip flow without it must set those budgets as plain input
   and output delays.
 
 Release 1.0
@@ -319,5 +319,5 @@ limitations of this release:
   specification, "Elastic buffer"; design review, case S1).
 * Every figure that passes through the pattern store, and the power and IR
   drop, rest on the SRAM's typical-only view and are estimates.
-* The SDC of both modes source the sign-off helper for the port budgets, as
-  noted under "Hand-off views".
+* The SDC of both modes source the sign-off command's own Tcl file for the
+  port budgets, as noted under "Hand-off views".

@@ -309,7 +309,8 @@ Release 1.0
 -----------
 
 Release 1.0 is the layout of commit 50e7e41, signed off at both levels by
-``make signoff`` from a clean checkout (run record "Closing run"). Its views
+``make signoff`` from a clean checkout, and passing sign-off's release bars
+(``--release``) on the same build (run record "Closing run"). Its views
 are rebuilt by ``make signoff`` followed by ``make handoff`` at the tag
 ``v1.0``; the flow repeats exactly at its fixed thread count. Known
 limitations of this release:

@@ -137,5 +137,13 @@ Own checks
    * - utilization and SLVT share
      - 3 passed: 62.1%; SLVT 8.0% lane, 12.2% top
 
-Not run here: the own checks' bad inputs (``make check-bad-inputs``) and
-``make handoff``, which ran afterwards on the same build.
+Afterwards, on the same build
+-----------------------------
+
+* ``make check-bad-inputs``: each of the 9 bad inputs fails its check.
+* ``make handoff`` and ``make readme-picture``: the views, the window
+  reports and pin order in ``handoff/`` and the README pictures.
+* ``signoff run signoff/NAME.toml --release``, with its own ``--out``, on
+  each level: ``SIGNOFF PASS ppg_lane: 28 passed`` and
+  ``SIGNOFF PASS ppg_top: 30 passed``, with ``record`` now compared against
+  the figures recorded above.

@@ -6,7 +6,9 @@ and who read only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets, and reported only faults they could show
 with a failing case. The plan was then fixed. A second review, made by
 reading the plan and the requirements with nothing run, found the cases S1
-to S5; the table gives the outcome of each.
+to S5; the table gives the outcome of each. After release 1.0 a proposed
+change to report each lane's start word was reviewed by working cases
+through it (W1 to W5). That change was not made.
 
 First review
 ------------
@@ -164,7 +166,8 @@ Second review
      - Still open and listed. Bench run ``phase`` checks the adjustment,
        which now acts at the next word marked first without sampling the
        buffer again; detection of a misaligned lane has no test, because the
-       design cannot detect it.
+       design cannot detect it. The chip aligns the lanes from a measurement
+       at the DAC outputs (W1).
    * - S2
      - After ``rst_core_n`` alone the update bits return to 0 while the lanes
        keep their acknowledge. A lane with an odd number of earlier updates
@@ -212,3 +215,103 @@ Second review
        register read, a staging write and a ``STORE_CMD`` write are each in
        flight, and checks exactly one response to each, SLVERR unless it was
        already on the bus.
+
+Review of a proposed change: lane word position
+-----------------------------------------------
+
+The proposal was a top-only functional ECO. The top would sample lane 0's
+``sts_waiting`` on the falling edge of each ``tx_wclkK`` and report, for every
+lane, a word difference D_K of -1, 0 or +1 between the lane's first word and
+lane 0's. Software would then set the one-word adjustment on every lane whose
+D is below the largest. The cases below were worked through the proposal,
+and it was withdrawn. No RTL, constraint or script was changed, so nothing
+was built and no test exists for these cases. Where a row names a bench run,
+that run covers the part of the design that stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome and test
+   * - W1
+     - T = 857 ps. Lanes 0, 1 and 2 read at 0, 420 and 437 ps, and lane 0's
+       event is taken at its own edge (no delay). A sampler sees the event at
+       its first falling edge after it, which lies half a period after the
+       lane's own read when the lane reads up to T/2 = 428.5 ps after lane 0
+       (D = 0), and half a period before it when the lane reads 428.5 to
+       857 ps after (D = +1). So D_1 = 0 and D_2 = +1. The rule delays lanes 0
+       and 1 by a word, and lane 2 then sends each word 840 ps ahead of
+       lane 1, 17 ps away in phase. Had the start put lane 2 a word earlier
+       (-420 ps), all three D would be 0, nothing would change, and lanes 1
+       and 2 would again be 840 ps apart. The threshold sits half a period
+       from lane 0, where two close lanes are as likely to straddle it as the
+       ``clk_core`` edge. Nearest-edge pairing is not transitive: lane 1 pairs
+       with lane 0's word and lane 2 with lane 1's, but lane 2 with lane 0's
+       next word.
+     - high
+     - None inside the block. The cut must go into the largest gap between the
+       lanes' sub-word phases (420 ps, from 437 to 857 ps or equally from 0 to
+       420 ps), which keeps all three within 437 ps, and only a measurement at
+       the DAC outputs gives those phases.
+     - Holds, change withdrawn. The alignment procedure (*Bintulu-PPG
+       integration notes*, "Lane alignment") makes that measurement, and the
+       ``alignment`` item stays listed. Bench run ``phase`` covers the
+       one-word adjustment that the procedure uses.
+   * - W2
+     - The proposal said that the adjustment acts at the lane's next start. A
+       buffer starts only after a reset of either side, so software that
+       followed the text would reset the lane to apply it. The new start
+       samples the write pointer again and can land a word from where D was
+       measured, and the adjustment then moves the lane the wrong way.
+     - medium
+     - None needed. The lane applies the adjustment from the next word marked
+       first, without restarting or resampling the buffer (interface
+       specification, "Elastic buffer"), so a stop and a start apply it.
+     - The proposal's wording was stale, and the design stays. Bench run
+       ``phase`` sets lane 0's adjustment between runs, with no reset, and
+       checks that lanes 0 and 1 then leave on the same DAC edge.
+   * - W3
+     - The samplers would sit in the top, and their wiring to each lane would
+       need M7, the only layer the top has over a lane (the lane's abstract
+       blocks M1 to M6). The kit's technology LEF gives M7 as vertical (pitch
+       0.064 um), so it runs north to south, the same way as a wire from a
+       lane's ``tx_wclk`` pin at the middle of its south edge over its own
+       lane (62.64 um) to the band north of it. M7 over the lanes also carries
+       the top's supply straps (0.544 um wide, every 10.8 um), with tracks
+       between them.
+     - low
+     - None needed for the north-south leg. An east-west leg, up to 327.6 um
+       between lane 0's ``sts_waiting`` pin and lane 3's ``tx_wclk`` pin in
+       the release 1.0 lane abstract, cannot use M7 and would run in the top's
+       own rows north of the lanes.
+     - Does not hold as a routing fault. Moot, change withdrawn.
+   * - W4
+     - The samplers are ``tx_wclkK`` sinks. For the threshold to sit where the
+       proposal put it, each sampler's clock had to match lane 0's event,
+       which follows lane 0's flop clock by about 90 ps of clock-to-output at
+       SS. That branch sits about 90 ps off the lane's own flops, over the
+       80 ps ``tx_wclk`` skew limit.
+     - medium
+     - Had the change gone ahead, the samplers would stay balanced with the
+       lane's flops, and the event delay, with OCV, would be carried into the
+       threshold.
+     - Holds. Moot, change withdrawn.
+   * - W5
+     - ``rst_wclk2_n`` is held low for the minimum 16 cycles (13.7 ns) between
+       runs. Lane 2's buffer restarts from empty and can start on the other
+       side of the ``clk_core`` edge. The top's D_2 and its valid bit are not
+       cleared, because ``rst_wclk2_n`` reaches only lane 2's two clocks, and
+       no run refreshes them, because lane 0 leaves waiting for run only once
+       after each reset of lane 0. A read just after the reset returns D_2 as
+       valid with the value of the old start. After a short ``rst_wclk0_n``
+       alone every D_K reads valid while lane 0 waits for a run.
+     - medium
+     - Had the change gone ahead, ``rst_core_n`` and ``rst_wclk0_n`` would
+       clear every D_K and ``rst_wclkK_n`` its own, in the register's domain,
+       and valid would be set only once lanes 0 and K had read a first since
+       the release.
+     - Holds. Moot, change withdrawn.

@@ -208,6 +208,41 @@ The committed reports are those of the closing run (commit 50e7e41), and
 read within 0.1 ps of the table above: SS -48.1 to +38.4 ps and FF -21.7 to
 +24.8 ps on the worst lane.
 
+Lane alignment
+--------------
+
+Each lane's elastic buffer starts at whatever phase its ``tx_wclk`` has
+against ``clk_core``, so a lane whose edge lies near a ``clk_core`` edge can
+start one word off its neighbours. The block cannot see this. The start
+distance in ``LANE_STATUS`` is measured against the lane's own sampled
+pointer, and the block has no view of the lanes' sub-word phases. The chip
+therefore measures those phases at the DAC outputs, which it needs for the
+sub-word skew in any case, and aligns the lanes as follows:
+
+#. On every lane, clear the one-word adjustment (``LANE_CFG`` bit 8) and
+   ``ROTATE``, request an update, and start a run whose first word the chip
+   can find at the DAC outputs.
+#. Measure at each DAC when the lane's first word leaves. Its time modulo
+   857 ps is the lane's sub-word phase.
+#. Place the four phases on one 857 ps circle and put the word cut in the
+   largest gap between neighbouring phases. Counted in 857 ps windows that
+   begin at the cut, the first words then fall in at most two windows, and
+   the lanes in the earlier one are past the cut, a word ahead of the rest.
+#. Set ``LANE_CFG`` bit 8 on each lane past the cut, set every lane's
+   ``ROTATE`` for its remaining offset (one symbol is 8.93 ps), and request
+   the update by writing the complement of the lane's ``UPDATE`` bit. Wait
+   until ``LANE_STATUS`` shows no update pending.
+#. Stop the run and start the next. Both settings take effect at its word
+   marked first. The adjustment delays the lane by one word without
+   restarting its buffer, so the measured phases still hold.
+
+With four lanes the largest gap is at least a quarter period (214 ps), so
+after the cut the lanes span at most 643 ps, 72 symbols, within the
+rotator's 95. The procedure is repeated after a slip and after a reset that
+reaches a lane (``rst_core_n`` or its ``rst_wclkK_n``), because the reset
+restarts the lane's buffer, which can then start on the other side of the
+edge.
+
 North-edge timing
 -----------------
 
@@ -317,7 +352,9 @@ limitations of this release:
 
 * A lane whose ``tx_wclk`` edge lies near a ``clk_core`` edge can start one
   word off its neighbours, and nothing at the ports shows it (interface
-  specification, "Elastic buffer"; design review, case S1).
+  specification, "Elastic buffer"; design review, case S1). The chip aligns
+  the lanes from a measurement at the DAC outputs, as under "Lane
+  alignment".
 * Every figure that passes through the pattern store, and the power and IR
   drop, rest on the SRAM's typical-only view and are estimates.
 * The SDC of both modes source the sign-off command's own Tcl file for the

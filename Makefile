@@ -1,6 +1,19 @@
 include tools/tools.mk
 
-BUILD := build
+# SPEED GRADE
+# GRADE=1g25 builds the 1.25 GHz grade in build/1g25, from the same scripts with that grade's constraints
+# and sign-off configurations. Left empty, it builds the 1.1667 GHz grade in build.
+GRADE ?=
+ifneq ($(filter-out 1g25,$(GRADE)),)
+$(error GRADE is empty or 1g25, not $(GRADE))
+endif
+SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
+GRADE_FILE := constraints/grades/$(or $(GRADE),1g1667).tcl
+
+# The window reports set the grade's setup uncertainty (ps) again, so that they do not rest on the
+# constraints under test.
+SETUP_UNCERTAINTY := $(if $(GRADE),24,25.7)
 LEVELS := ppg_lane ppg_top
 
 empty :=
@@ -49,9 +62,9 @@ COMMON_SOURCES := $(sort $(wildcard rtl/common/*.v rtl/common/*.sv))
 RTL_HEADERS := $(sort $(wildcard rtl/common/*.vh))
 
 ppg_lane_SOURCES ?= $(sort $(wildcard rtl/lane/*.v rtl/lane/*.sv)) $(COMMON_SOURCES)
-ppg_lane_SDC ?= constraints/ppg_lane.func.sdc
+ppg_lane_SDC ?= constraints/ppg_lane$(SUFFIX).func.sdc
 ppg_lane_SHIFT_SDC ?= constraints/ppg_lane.shift.sdc
-ppg_lane_VIEWS_SDC ?= constraints/ppg_lane.views.sdc
+ppg_lane_VIEWS_SDC ?= constraints/ppg_lane$(SUFFIX).views.sdc
 ppg_lane_CLOCKS := clk_core tx_wclk
 ppg_lane_MACRO_LEFS :=
 ppg_lane_MACRO_LIBS :=
@@ -62,9 +75,9 @@ ppg_lane_CLOCK_LAYERS := M4-M6
 ppg_lane_PLACE_DENSITY := 0.70
 
 ppg_top_SOURCES ?= $(sort $(wildcard rtl/top/*.v rtl/top/*.sv)) $(COMMON_SOURCES)
-ppg_top_SDC ?= constraints/ppg_top.func.sdc
+ppg_top_SDC ?= constraints/ppg_top$(SUFFIX).func.sdc
 ppg_top_SHIFT_SDC ?= constraints/ppg_top.shift.sdc
-ppg_top_VIEWS_SDC := $(BUILD)/ppg_top/views.sdc
+ppg_top_VIEWS_SDC ?= constraints/ppg_top$(SUFFIX).views.sdc
 ppg_top_CLOCKS := clk_core tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3
 LANE_VIEWS := $(BUILD)/ppg_lane/views
 ppg_top_MACRO_LEFS := $(SRAM_LEF) $(LANE_VIEWS)/ppg_lane.lef
@@ -75,6 +88,10 @@ ppg_top_FAST_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_fast.lib
 ppg_top_SIGNAL_LAYERS := M2-M7
 ppg_top_CLOCK_LAYERS := M4-M7
 ppg_top_PLACE_DENSITY := 0.50
+
+# A level's functional SDC reads the level's own constraints and the grade's figures, so a stage depends
+# on all three files.
+sdc_files = $(sort $($(1)_SDC) constraints/$(1).func.sdc $(GRADE_FILE))
 
 # STAGES
 # Each stage reads the database of the one before and writes its own. A stage
@@ -91,7 +108,7 @@ layout_env = DESIGN=$(1) FLOW_DIR=flow LEVEL_DIR=flow/$(1) PLATFORM_DIR=$(PLATFO
 	CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" SDC_FILE=$($(1)_SDC) \
 	DONT_USE="$(DONT_USE)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
 	PLACE_DENSITY=$($(1)_PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) SETUP_MARGIN=$(SETUP_MARGIN) \
-	RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports
+	RESULTS=$(BUILD)/$(1) REPORTS=$(BUILD)/$(1)/reports SETUP_UNCERTAINTY=$(SETUP_UNCERTAINTY)
 
 # Stages after the clock tree time the slow and fast corners together
 corner_env = CORNERS="slow fast" FAST_CELL_LIBS="$(FAST_CELL_LIBS)" FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)" \
@@ -118,7 +135,7 @@ EQUIVALENCE_STAGE ?= 8_repair
 EARLY_STAGE ?= 8_repair
 
 define level_rules
-$(BUILD)/$(1)/stamps/1_synth: $($(1)_SOURCES) $(RTL_HEADERS) $($(1)_SDC) $($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/$(1)/stamps/1_synth: $($(1)_SOURCES) $(RTL_HEADERS) $(call sdc_files,$(1)) $($(1)_MACRO_LIBS) tools/synth.tcl tools/tools.mk FORCE
 	$$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CMD))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -130,69 +147,69 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
 	@cat $(BUILD)/$(1)/reports/synth_units.txt
 
 $(BUILD)/$(1)/stamps/2_floorplan: $(BUILD)/$(1)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_rows.tcl \
-		$(wildcard flow/$(1)/outline.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl) $($(1)_SDC) $($(1)_MACRO_LEFS) FORCE
+		$(wildcard flow/$(1)/outline.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl) $(call sdc_files,$(1)) $($(1)_MACRO_LEFS) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/2_floorplan
 	$$(call layout_stage,$(1),2_floorplan,1_synth.v,floorplan)
 
-$(BUILD)/$(1)/stamps/3_scan_swap: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/3_scan_swap: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/3_scan_swap.odb: $(BUILD)/$(1)/stamps/3_scan_swap
 	$$(call layout_stage,$(1),3_scan_swap,2_floorplan.odb,scan_swap)
 
-$(BUILD)/$(1)/stamps/4_tapcell: $(BUILD)/$(1)/3_scan_swap.odb $(FLOW_COMMON) flow/tapcell.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/4_tapcell: $(BUILD)/$(1)/3_scan_swap.odb $(FLOW_COMMON) flow/tapcell.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/4_tapcell.odb: $(BUILD)/$(1)/stamps/4_tapcell
 	$$(call layout_stage,$(1),4_tapcell,3_scan_swap.odb,tapcell)
 
-$(BUILD)/$(1)/stamps/5_grid: $(BUILD)/$(1)/4_tapcell.odb $(FLOW_COMMON) flow/grid.tcl flow/$(1)/grid.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/5_grid: $(BUILD)/$(1)/4_tapcell.odb $(FLOW_COMMON) flow/grid.tcl flow/$(1)/grid.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/5_grid.odb: $(BUILD)/$(1)/stamps/5_grid
 	$$(call layout_stage,$(1),5_grid,4_tapcell.odb,grid)
 
-$(BUILD)/$(1)/stamps/6_place: $(BUILD)/$(1)/5_grid.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/checks.tcl flow/$(1)/bands.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/6_place: $(BUILD)/$(1)/5_grid.odb $(FLOW_COMMON) flow/place.tcl flow/regions.tcl flow/checks.tcl flow/$(1)/bands.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/stamps/6_place
 	$$(call layout_stage,$(1),6_place,5_grid.odb,place)
 
-$(BUILD)/$(1)/stamps/7_scan_stitch: $(BUILD)/$(1)/6_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/scan.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/7_scan_stitch: $(BUILD)/$(1)/6_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/scan.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/7_scan_stitch.odb: $(BUILD)/$(1)/stamps/7_scan_stitch
 	$$(call layout_stage,$(1),7_scan_stitch,6_place.odb,scan_stitch)
 
-$(BUILD)/$(1)/stamps/8_repair: $(BUILD)/$(1)/7_scan_stitch.odb $(FLOW_COMMON) flow/repair.tcl flow/keep_window.tcl flow/checks.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/8_repair: $(BUILD)/$(1)/7_scan_stitch.odb $(FLOW_COMMON) flow/repair.tcl flow/keep_window.tcl flow/checks.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/8_repair.odb: $(BUILD)/$(1)/stamps/8_repair
 	$$(call layout_stage,$(1),8_repair,7_scan_stitch.odb,repair)
 
-$(BUILD)/$(1)/stamps/9_cts: $(BUILD)/$(1)/8_repair.odb $(FLOW_COMMON) flow/cts.tcl flow/$(1)/clocks.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/9_cts: $(BUILD)/$(1)/8_repair.odb $(FLOW_COMMON) flow/cts.tcl flow/$(1)/clocks.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/stamps/9_cts
 	$$(call layout_stage,$(1),9_cts,8_repair.odb,cts)
 
-$(BUILD)/$(1)/stamps/10_cts_repair: $(BUILD)/$(1)/9_cts.odb $(FLOW_COMMON) flow/cts_repair.tcl flow/checks.tcl $($(1)_SDC) $($(1)_FAST_MACRO_LIBS) FORCE
+$(BUILD)/$(1)/stamps/10_cts_repair: $(BUILD)/$(1)/9_cts.odb $(FLOW_COMMON) flow/cts_repair.tcl flow/checks.tcl $(call sdc_files,$(1)) $($(1)_FAST_MACRO_LIBS) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)) $(HOLD_MARGIN))
 $(BUILD)/$(1)/10_cts_repair.odb: $(BUILD)/$(1)/stamps/10_cts_repair
 	$$(call layout_stage,$(1),10_cts_repair,9_cts.odb,cts_repair,$$(call corner_env,$(1)))
 
-$(BUILD)/$(1)/stamps/11_global_route: $(BUILD)/$(1)/10_cts_repair.odb $(FLOW_COMMON) flow/global_route.tcl $($(1)_SDC) $($(1)_FAST_MACRO_LIBS) FORCE
+$(BUILD)/$(1)/stamps/11_global_route: $(BUILD)/$(1)/10_cts_repair.odb $(FLOW_COMMON) flow/global_route.tcl $(call sdc_files,$(1)) $($(1)_FAST_MACRO_LIBS) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN))
 $(BUILD)/$(1)/11_global_route.odb: $(BUILD)/$(1)/stamps/11_global_route
 	$$(call layout_stage,$(1),11_global_route,10_cts_repair.odb,global_route,$$(call corner_env,$(1)))
 
-$(BUILD)/$(1)/stamps/12_detailed_route: $(BUILD)/$(1)/11_global_route.odb $(FLOW_COMMON) flow/detailed_route.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/12_detailed_route: $(BUILD)/$(1)/11_global_route.odb $(FLOW_COMMON) flow/detailed_route.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/12_detailed_route.odb: $(BUILD)/$(1)/stamps/12_detailed_route
 	$$(call layout_stage,$(1),12_detailed_route,11_global_route.odb,detailed_route,CLOCK_TREE_BUILT=1)
 
-$(BUILD)/$(1)/stamps/13_finish: $(BUILD)/$(1)/12_detailed_route.odb $(FLOW_COMMON) flow/finish.tcl $($(1)_SDC) FORCE
+$(BUILD)/$(1)/stamps/13_finish: $(BUILD)/$(1)/12_detailed_route.odb $(FLOW_COMMON) flow/finish.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/13_finish.odb: $(BUILD)/$(1)/stamps/13_finish
 	$$(call layout_stage,$(1),13_finish,12_detailed_route.odb,finish,CLOCK_TREE_BUILT=1)
 
 # The ECO takes what repair on the routed wires still finds and writes the
 # final files, also when it finds nothing.
-$(BUILD)/$(1)/stamps/14_eco: $(BUILD)/$(1)/13_finish.odb $(FLOW_COMMON) flow/eco.tcl $($(1)_SDC) $($(1)_FAST_MACRO_LIBS) FORCE
+$(BUILD)/$(1)/stamps/14_eco: $(BUILD)/$(1)/13_finish.odb $(FLOW_COMMON) flow/eco.tcl $(call sdc_files,$(1)) $($(1)_FAST_MACRO_LIBS) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)) $(HOLD_MARGIN))
 $(BUILD)/$(1)/14_eco.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
 		$(BUILD)/$(1)/stamps/14_eco
@@ -213,7 +230,7 @@ $(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/layout.png
 route-$(1): $(BUILD)/$(1)/12_detailed_route.odb
 
 slack-$(1): $(BUILD)/$(1)/final.gds
-	$(SIGNOFF_CMD) run signoff/$(1).toml --only slack,electrical --out $(BUILD)/signoff/$(1).slack
+	$(SIGNOFF_CMD) run signoff/$(1)$(SUFFIX).toml --only slack,electrical --out build/signoff/$(1)$(SUFFIX).slack
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 place-$(1): $(BUILD)/$(1)/7_scan_stitch.odb
 
@@ -221,7 +238,7 @@ equivalence-$(1): $(BUILD)/$(1)/$$(EQUIVALENCE_STAGE).odb
 	$$(call equivalence,$(1),$$<)
 
 early-$(1): $(BUILD)/$(1)/$$(EARLY_STAGE).odb
-	$(SIGNOFF_CMD) run signoff/$(1).toml --early $(BUILD)/$(1)/$$(EARLY_STAGE).def
+	$(SIGNOFF_CMD) run signoff/$(1)$(SUFFIX).toml --early $(BUILD)/$(1)/$$(EARLY_STAGE).def
 
 check-$(1): $(BUILD)/$(1)/$$(EARLY_STAGE).odb
 	@$$(call layout_env,$(1)) STAGE_IN=$$< $(LAYOUT_CMD) scripts/check_floorplan.tcl \
@@ -237,7 +254,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # the level above counts itself.
 define view_rules
 $(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(FLOW_COMMON) flow/views.tcl \
-		$($(1)_SDC) $($(1)_VIEWS_SDC) $($(1)_MACRO_LIBS) $($(1)_TYPICAL_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS) FORCE
+		$(call sdc_files,$(1)) $($(1)_VIEWS_SDC) $($(1)_MACRO_LIBS) $($(1)_TYPICAL_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(addprefix $(BUILD)/$(1)/views/$(1),.lef .gds _slow.lib _typical.lib _fast.lib) &: $(BUILD)/$(1)/stamps/views
 	@mkdir -p $(BUILD)/$(1)/views
@@ -254,13 +271,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 ppg_lane: views-ppg_lane
-
-# The top's constraints drive every input unconditionally, so its views take
-# a copy without those lines.
-$(ppg_top_VIEWS_SDC): $(ppg_top_SDC)
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	@! grep -q set_driving_cell $@
 
 # GDS AND PICTURE
 # The GDS is streamed from the final DEF with the cells' and macros' own
@@ -306,6 +316,7 @@ window-%:
 # each lane's window report and the south-edge pin order of the top, which
 # are kept in handoff/ too
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RECORDS := handoff$(if $(GRADE),/$(GRADE))
 HANDOFF_CORNERS := slow typical fast
 handoff_inputs = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef) $(BUILD)/$(1)/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$(1)/views/$(1)_$(corner),.lib .spef))
@@ -318,9 +329,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call parasitics_rule,$(level))))
 
 # The pin order is read from the top's final DEF as it stands.
-SOUTH_PINS ?= handoff/south_pins.csv
+SOUTH_PINS ?= $(HANDOFF_RECORDS)/south_pins.csv
 
 south-pins:
+	@mkdir -p $(dir $(SOUTH_PINS))
 	python3 flow/south_pins.py $(BUILD)/ppg_top/final.def $(SOUTH_PINS).new
 	mv $(SOUTH_PINS).new $(SOUTH_PINS)
 
@@ -374,8 +386,8 @@ readme-picture: $(BUILD)/ppg_top/reports/layout.png $(BUILD)/ppg_lane/reports/la
 SIGNOFF_FLAGS ?=
 signoff: ppg_lane ppg_top
 	status=0; \
-	$(SIGNOFF_CMD) run signoff/ppg_lane.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF_CMD) run signoff/ppg_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) run signoff/ppg_lane$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_CMD) run signoff/ppg_top$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 .PHONY: signoff

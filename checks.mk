@@ -3,16 +3,15 @@ include tools/checks.mk
 CHECKS := $(BUILD)/checks
 
 # INPUTS
-# The scan simulation takes the placed netlists until the top's lanes are
-# routed, the reset simulation the synthesized ones. The timing checks and
-# the cell counts take each level's final database, netlist and SPEF.
-SCAN_STAGE ?= 8_repair
+# Every check takes each level's final database, netlist and SPEF, with the
+# clock trees, the hold buffers and the ECO that follow scan stitching.
+SCAN_STAGE ?= final
 SCAN_TOP_NETLIST ?= $(BUILD)/ppg_top/$(SCAN_STAGE).v
 SCAN_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(SCAN_STAGE).v
 SCAN_TOP_CHAINS ?= $(BUILD)/ppg_top/reports/scan_chains.txt
 SCAN_LANE_CHAINS ?= $(BUILD)/ppg_lane/reports/scan_chains.txt
 
-RESET_STAGE ?= synth
+RESET_STAGE ?= final
 RESET_TOP_NETLIST ?= $(BUILD)/ppg_top/$(RESET_STAGE).v
 RESET_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(RESET_STAGE).v
 
@@ -74,14 +73,15 @@ check-reset: $(CHECK_CELLS)
 # and each level's SPEF. With CHECK_LANE_SPEF empty a lane run extracts a
 # routed database and estimates a placed one.
 corner_code = $(if $(filter fast,$(1)),FF,SS)
+mode_sdc = $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC))
 run_level = $(word 1,$(subst ., ,$(1)))
 run_mode = $(word 2,$(subst ., ,$(1)))
 run_corner = $(word 3,$(subst ., ,$(1)))
 
 # $(call timing_settings,RUN,EDIT)
-timing_settings = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=$(call run_corner,$(1)) CHECK_MODE=$(call run_mode,$(1)) \
+timing_settings = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SETUP_UNCERTAINTY=$(SETUP_UNCERTAINTY) CHECK_CORNER=$(call run_corner,$(1)) CHECK_MODE=$(call run_mode,$(1)) \
 	CHECK_LIBS="$(call corner_libs,$(call corner_code,$(call run_corner,$(1)))) $(SRAM_LIB)" \
-	CHECK_SDC=constraints/$(call run_level,$(1)).$(call run_mode,$(1)).sdc CHECK_EDIT=$(2) \
+	CHECK_SDC=$(call mode_sdc,$(call run_level,$(1)),$(call run_mode,$(1))) CHECK_EDIT=$(2) \
 	$(if $(filter ppg_lane,$(call run_level,$(1))),CHECK_DB=$(CHECK_LANE_DB) CHECK_SPEF=$(CHECK_LANE_SPEF), \
 	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_LANE_SPEF=$(CHECK_LANE_SPEF))
@@ -99,10 +99,11 @@ $(CHECKS)/flat/%.log: FORCE
 # lane for the window reports.
 # $(call window_settings,RUN,EDIT)
 window_settings = $(if $(filter ppg_top,$(call run_level,$(1))),PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_SETUP_UNCERTAINTY=$(SETUP_UNCERTAINTY) \
 	CHECK_CORNER=$(call run_corner,$(1)) CHECK_MODE=$(call run_mode,$(1)) \
 	CHECK_LIBS="$(call corner_libs,$(call corner_code,$(call run_corner,$(1)))) $(SRAM_LIB) \
 	$(CHECK_LANE_VIEWS)/ppg_lane_$(call run_corner,$(1)).lib" \
-	CHECK_SDC=constraints/ppg_top.$(call run_mode,$(1)).sdc CHECK_EDIT=$(2) \
+	CHECK_SDC=$(call mode_sdc,ppg_top,$(call run_mode,$(1))) CHECK_EDIT=$(2) \
 	CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF),$(call timing_settings,$(1),$(2)))
 
 $(CHECKS)/window/%.log: FORCE
@@ -125,7 +126,7 @@ check-window: $(addprefix $(CHECKS)/window/,$(addsuffix .log,$(WINDOW_RUNS)))
 # WINDOW REPORTS
 # One report a lane, from the top's runs at SS and FF, written also where a
 # lane misses its window, so that the report shows the miss.
-WINDOW_REPORTS ?= handoff
+WINDOW_REPORTS ?= $(HANDOFF_RECORDS)
 WINDOW_REPORT_RUNS := ppg_top.func.slow ppg_top.func.fast
 
 window-reports: $(addprefix $(CHECKS)/window/,$(addsuffix .log,$(WINDOW_REPORT_RUNS)))

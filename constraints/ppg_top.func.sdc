@@ -1,5 +1,11 @@
+# GRADE
+# A grade's own file names this one after its figures. Read alone, it takes the 1.1667 GHz grade.
+if {![info exists grade]} {
+    source [file join [file dirname [info script]] grades 1g1667.tcl]
+}
+
 # CORE CLOCK
-create_clock -name clk_core -period 857 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # REGISTER CLOCK
 # clk_axi is created on the clock mux after the divider, and reaches the management fabric as clk_axi_out.
@@ -10,7 +16,7 @@ create_generated_clock -name clk_axi_out -source $axi_mux_out -divide_by 1 [get_
 
 # WORD CLOCKS AND FORWARDED CLOCKS
 foreach lane {0 1 2 3} {
-    create_clock -name tx_wclk$lane -period 857 [get_ports tx_wclk$lane]
+    create_clock -name tx_wclk$lane -period $core_period [get_ports tx_wclk$lane]
     create_generated_clock -name tx_fclk$lane -source [get_ports tx_wclk$lane] -divide_by 1 [get_ports tx_fclk$lane]
 
     # The lane's timing view gives tx_fclk an arc from each edge of tx_wclk. Keep only the unate sense
@@ -19,8 +25,8 @@ foreach lane {0 1 2 3} {
 }
 
 # UNCERTAINTY
-set_clock_uncertainty -setup 25.7 [get_clocks {clk_core tx_wclk* tx_fclk*}]
-set_clock_uncertainty -setup 51.4 [get_clocks clk_axi*]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks {clk_core tx_wclk* tx_fclk*}]
+set_clock_uncertainty -setup $axi_setup_uncertainty [get_clocks clk_axi*]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # ON-CHIP VARIATION
@@ -38,7 +44,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driver out, because the level above would count it a second time.
+if {![info exists timing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -48,15 +57,15 @@ set fabric_clock [at_mean_arrival clk_axi_out]
 # AXI4-LITE
 set axi_inputs [get_ports axi_* -filter "direction == input"]
 set axi_outputs [get_ports axi_* -filter "direction == output"]
-set_input_delay {*}$fabric_clock -max 940 $axi_inputs
+set_input_delay {*}$fabric_clock -max $axi_budget $axi_inputs
 set_input_delay {*}$fabric_clock -min 0 $axi_inputs
-set_output_delay {*}$fabric_clock -max 940 $axi_outputs
+set_output_delay {*}$fabric_clock -max $axi_budget $axi_outputs
 set_output_delay {*}$fabric_clock -min 0 $axi_outputs
 
 # EVENTS
-set_input_delay {*}$core_clock -max 385 [get_ports trigger_in]
+set_input_delay {*}$core_clock -max $event_budget [get_ports trigger_in]
 set_input_delay {*}$core_clock -min 0 [get_ports trigger_in]
-set_output_delay {*}$core_clock -max 385 [get_ports marker_out]
+set_output_delay {*}$core_clock -max $event_budget [get_ports marker_out]
 set_output_delay {*}$core_clock -min 0 [get_ports marker_out]
 
 # RESETS
@@ -65,24 +74,24 @@ set_input_delay -clock clk_core 0 $resets
 
 # Every reset is asynchronous and feeds only reset synchronizers, in the top and in the lanes. Bound them
 # by one clk_core period and leave removal untimed.
-set_max_delay -ignore_clock_latency 857 -from $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
 # SCAN PORTS
 set core_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[8] scan_in[12] scan_in[16]}]
 set core_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[8] scan_out[12] scan_out[16]}]
-set_input_delay {*}$core_clock -max 215 $core_chains_in
+set_input_delay {*}$core_clock -max $top_scan_budget $core_chains_in
 set_input_delay {*}$core_clock -min 0 $core_chains_in
-set_output_delay {*}$core_clock -max 215 $core_chains_out
+set_output_delay {*}$core_clock -max $top_scan_budget $core_chains_out
 set_output_delay {*}$core_clock -min 0 $core_chains_out
 
 foreach {lane chains} {0 {5 6 7} 1 {9 10 11} 2 {13 14 15} 3 {17 18 19}} {
     set word_clock [at_mean_arrival tx_wclk$lane]
     set chains_in [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
     set chains_out [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
-    set_input_delay {*}$word_clock -max 215 $chains_in
+    set_input_delay {*}$word_clock -max $top_scan_budget $chains_in
     set_input_delay {*}$word_clock -min 0 $chains_in
-    set_output_delay {*}$word_clock -max 215 $chains_out
+    set_output_delay {*}$word_clock -max $top_scan_budget $chains_out
     set_output_delay {*}$word_clock -min 0 $chains_out
 }
 
@@ -104,10 +113,10 @@ set word_clocks [get_clocks {tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3}]
 # Lane fields, seeds and update toggles go from the register file to each lane, whose shadow registers load
 # only after the toggle has crossed the lane's synchronizer. Bound them by one tx_wclk period and leave
 # hold untimed.
-set_max_delay -ignore_clock_latency 857 -from [get_clocks clk_axi] -to $word_clocks
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_axi] -to $word_clocks
 set_false_path -hold -from [get_clocks clk_axi] -to $word_clocks
 
 # The acknowledge toggles and the lane status reach the register file through its synchronizers. Bound
 # them by one clk_axi period and leave hold untimed.
-set_max_delay -ignore_clock_latency 1714 -from $word_clocks -to [get_clocks clk_axi]
+set_max_delay -ignore_clock_latency $axi_period -from $word_clocks -to [get_clocks clk_axi]
 set_false_path -hold -from $word_clocks -to [get_clocks clk_axi]

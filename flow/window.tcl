@@ -19,8 +19,8 @@ switch $::env(PARASITICS) {
 # Each forwarded clock with its data ports, one corner a session, so that
 # the generated clock's latency is that corner's own. The offset is a data
 # bit's arrival at its port less tx_fclk's, derates included. The window
-# leaves -65 to +49 ps after uncertainty.
-set late_limit [expr {75 - 25.7}]
+# leaves -65 ps to 75 ps less the grade's setup uncertainty.
+set late_limit [expr {75 - $::env(SETUP_UNCERTAINTY)}]
 set early_limit [expr {-75 + 10}]
 set report [open $::env(REPORTS)/$::env(STAGE).window_$::env(CORNERS).txt w]
 puts $report [format "%-8s %6s %9s %9s %9s %9s" clock bits earliest latest setup hold]

@@ -9,7 +9,7 @@ set corner_code [dict get {slow SS typical TT fast FF} $corner]
 # again, as sign-off times them, so that the check does not rest on the
 # constraints under test.
 set raw 75.0
-set setup_uncertainty 25.7
+set setup_uncertainty $::env(CHECK_SETUP_UNCERTAINTY)
 set hold_uncertainty 10.0
 set late_limit [expr {$raw - $setup_uncertainty}]
 set early_limit [expr {-$raw + $hold_uncertainty}]
@@ -170,8 +170,9 @@ if {[info exists ::env(WINDOW_PARTS)] && $::env(WINDOW_PARTS) ne ""} {
     puts $heading ""
     puts $heading "Offset: arrival of a tx_data$index bit at its port less that of the rising edge of tx_fclk$index, in ps,"
     puts $heading "with 5% early and late derates. Each corner is timed in a session of its own."
-    puts $heading [format "Window: -%.0f to +%.0f ps, to which the earliest and latest bit keep the margins under to -%.0f and to +%.0f." \
-      $raw $raw $raw $raw]
+    puts $heading [format "Window: -%.0f to +%.0f ps. Column \"to -%.0f\" is the earliest offset less -%.0f ps and column \"to +%.0f\"" \
+      $raw $raw $raw $raw $raw]
+    puts $heading [format "is +%.0f ps less the latest offset, so that both are positive while the window holds." $raw]
     puts $heading [format "Slack is to the window less %.0f ps hold and %.1f ps setup uncertainty (%+.1f to %+.1f ps), as sign-off reports it." \
       $hold_uncertainty $setup_uncertainty $early_limit $late_limit]
     puts $heading ""

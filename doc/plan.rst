@@ -209,8 +209,11 @@ minus one) are in the interface note ("Elastic buffer"). Because a lane's
 after it. ``LANE_CFG`` bit 8 delays a lane by one word from the next word
 marked ``first`` and leaves the buffer running, so the pointer is not sampled
 again. The start distance in ``LANE_STATUS`` cannot show which lane is late,
-because each lane measures it against its own sampled pointer. How software
-finds the late lane is still open (design review, S1).
+because each lane measures it against its own sampled pointer. The chip
+therefore measures the lanes' sub-word phases at the DAC outputs, places the
+word cut in the largest gap between them and sets bit 8 on the lanes past the
+cut (integration notes, "Lane alignment"). A report of each lane's start word
+against lane 0 was reviewed and not built (design review, W1 to W5).
 
 Scan
 ~~~~

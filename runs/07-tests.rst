@@ -90,7 +90,9 @@ is what the slave's write path and the replay pipeline take, measured here.
 After a reset of either side the lane sends the idle code until it reads a
 first word, so a reset brings no run word next to a first either. We keep
 the three as survivors that no port can reach. The lane still passes both
-bars with them.
+bars with them. A later bench on the lane's own ports, which can send a run
+word right before a first word, catches all three (record "Lane testbench on
+its own ports").
 
 Results
 -------

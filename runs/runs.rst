@@ -152,3 +152,12 @@ the cell area in um2.
      - 0
      - 0
      - 43,618
+   * - Lane testbench on its own ports, function checks (10)
+     - lane
+     - RTL, mutants 30 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -

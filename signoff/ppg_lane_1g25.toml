@@ -99,3 +99,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains after synthesis"
+
+# LANE BENCH
+# The lane's own ports can bring a run word right before a first word, which the top never sends.
+[[extra_bench]]
+top = "ppg_lane_tb"
+files = ["model/ppg_model_pkg.sv", "tests/lane/ppg_lane_bench_pkg.sv", "tests/lane/ppg_lane_tb.sv"]
+inc = ["rtl/common"]
+plusargs = ["+test=back_to_back", "+test=adjust", "+test=restart"]
+timescale = "1ns/1ps"

@@ -595,7 +595,9 @@ Because ``tx_wclk``'s phase is unknown, a lane whose ``tx_wclk`` edge falls
 just before a ``clk_core`` edge can start one word later than a lane whose
 edge falls just after it. The one-word adjustment (``LANE_CFG`` bit 8) delays
 the lane's output by one word from the next word marked first on. It does not
-restart the buffer, so the buffer is not sampled again.
+restart the buffer, so the buffer is not sampled again. When the adjustment
+turns on, one idle word goes out between the first word and the word before
+it. When it turns off, the word just before the first word is dropped.
 
 Throughput
 ----------

@@ -184,6 +184,64 @@ Exceptions
 
 There is no false path or multicycle path inside one clock.
 
+Speed grades
+------------
+
+The block has two grades, built from the same SDC files. Each level's
+functional SDC reads its periods, uncertainties and port budgets from the
+grade's file in ``constraints/grades/``. Read on its own it takes the
+1.1667 GHz grade (``1g1667.tcl``). The 1.25 GHz grade enters through
+``ppg_lane_1g25.func.sdc`` and ``ppg_top_1g25.func.sdc``, which read
+``1g25.tcl`` first. The ``shift`` constraints are the same for both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1667 GHz
+     - 1.25 GHz
+     - Source
+   * - ``clk_core``, ``tx_wclkK``, ``tx_fclkK``
+     - 857 ps
+     - 800 ps
+     - specification
+   * - ``clk_axi``, ``clk_axi_out``
+     - 1,714 ps
+     - 1,600 ps
+     - specification
+   * - Setup uncertainty
+     - 25.7 ps, 51.4 ps on ``clk_axi``
+     - 24 ps, 48 ps on ``clk_axi``
+     - specification (3%)
+   * - AXI4-Lite in and out
+     - 940 ps
+     - 880 ps
+     - specification (55% of ``clk_axi``)
+   * - ``trigger_in``, ``marker_out``
+     - 385 ps
+     - 360 ps
+     - specification (45% of ``clk_core``)
+   * - Top scan ports in ``func``
+     - 215 ps
+     - 200 ps
+     - 25% of the period
+   * - Lane ``pat_*``, ``cfg_*``, ``cfg_ack`` and ``sts_*``, resets
+     - 460, 500, 430, 400 ps
+     - the same
+     - the top's share
+   * - Lane scan ports in ``func``
+     - 365 ps
+     - 350 ps
+     - top scan budget plus 150 ps of wire
+
+The top's shares of the lane's broadcast, configuration, status and reset
+paths are a register's clock-to-output, the wire down to the lane and the
+skew allowed between the levels. None of these scales with the period, so
+they stay as in the 1.1667 GHz grade and the lane keeps the 57 ps less. The
+lane's broadcast input keeps 800 - 460 - 24 = 316 ps, still far above what its
+first band needs. The window stays at +/-75 ps, which leaves -65 to +51 ps
+after uncertainty at 800 ps.
+
 Timing views of the lane
 ------------------------
 

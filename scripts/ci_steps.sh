@@ -29,6 +29,10 @@ step model model/check_model.sh
 step function-ppg_lane signoff run signoff/ppg_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-ppg_lane
 step function-ppg_top signoff run signoff/ppg_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-ppg_top
 
+# SIGN-OFF: THE 1.25 GHZ GRADE'S CONFIGURATIONS AND ITS BENCH AT 800 PS
+step function-ppg_lane_1g25 signoff run signoff/ppg_lane_1g25.toml --only lock,design,bench --out build/signoff/ci-function-ppg_lane_1g25
+step function-ppg_top_1g25 signoff run signoff/ppg_top_1g25.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top_1g25
+
 # FLOW THROUGH PLACEMENT AND ITS CHECKS
 step place-ppg_lane make place-ppg_lane
 step floorplan-ppg_lane make check-ppg_lane EARLY_STAGE=7_scan_stitch

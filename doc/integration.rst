@@ -316,7 +316,7 @@ corner's libraries loaded, from constraints without the port drivers.
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``func``, ``shift``
-     - committed in ``constraints/``
+     - ``make handoff-sdc``
    * - Window reports
      - ``window_lane0.txt`` to ``window_lane3.txt``
      - SS and FF, ``func``
@@ -335,10 +335,137 @@ Notes on the views:
   10% derate each way. The top's SS and FF views and every figure of a path
   through the pattern store are therefore estimates, as are the power and
   IR-drop figures. No ``tx`` port path touches the SRAM.
-* Both modes' SDC source the sign-off command's own Tcl file
-  (``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean
-  clock arrival at the registers. A chip flow without it must set those budgets as plain input
-  and output delays.
+* The delivered SDC are written from the routed levels with every port
+  budget resolved, as described below. The project's own SDC in
+  ``constraints/`` are not delivered.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The project's SDC count each port budget from the mean clock arrival at the
+registers of its clock. They get that arrival from procedures in the sign-off
+command's own Tcl file, which they source, so they cannot be read outside this
+project. The delivered SDC carries the budgets as plain constraints instead.
+
+``make handoff-sdc`` writes the SDC of each level and mode from a timing
+session on the level's final database and SPEF, after the clock tree, with
+the SS and FF libraries loaded together (``flow/handoff_sdc.tcl``). The
+session reads the project's SDC and writes back what the timer holds:
+
+* A budget that follows the clock tree becomes a ``set_input_delay`` or
+  ``set_output_delay`` with ``-reference_pin``. The pin is the clock pin of
+  the register nearest the mean arrival at SS and FF together, so the budget
+  moves with the tree at either corner.
+* A budget against a clock without registers of its own (``clk_axi_out``)
+  or against the clock's edge (resets, configuration) stays a plain delay.
+* Every clock is propagated, the forwarded clocks and ``clk_axi_out``
+  included.
+* Clocks, generated clocks, uncertainty, derates (the SRAM's 10% included),
+  case analysis, driving cells, loads, the window's output delays and every
+  exception are kept as the project's SDC sets them.
+
+The file holds no Tcl procedure and reads no other file. Its first lines name
+the SDC and the database that it was written from.
+
+``make check-handoff-sdc`` reads each delivered SDC in a clean OpenSTA
+session with only the hand-off views: the level's netlist, the kit's Liberty
+of the corner with the SRAM's (at the top also the lane's timing view of the
+corner) and the level's SPEF, one corner a session. A run fails if the SDC
+reads another file, if it stops with an error, if any of its queries finds
+nothing, if the constraints that the session holds differ from those that
+sign-off held at that mode and corner (reference pins aside), if sign-off's
+report lacks the figure, or if the worst slack is more than 1 ps from
+sign-off's. ``HANDOFF_PARASITICS=signoff`` puts sign-off's own extraction in
+place of the delivered SPEF.
+
+On the closing run's build (run record "Hand-off SDC") the SDC loaded
+cleanly in every session and the constraints equalled sign-off's. The worst
+slacks, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Slack
+     - Delivered SPEF
+     - Sign-off's SPEF
+     - Sign-off
+   * - lane, ``func``, SS
+     - setup
+     - 31.00
+     - 30.85
+     - 30.85
+   * - lane, ``func``, SS
+     - hold
+     - 30.42
+     - 29.77
+     - 29.77
+   * - lane, ``func``, FF
+     - hold
+     - 9.05
+     - 9.08
+     - 9.24
+   * - lane, ``shift``, SS
+     - setup
+     - 4,461.85
+     - 4,462.39
+     - 4,462.24
+   * - lane, ``shift``, SS
+     - hold
+     - 30.72
+     - 29.77
+     - 29.77
+   * - lane, ``shift``, FF
+     - hold
+     - 9.05
+     - 9.08
+     - 9.24
+   * - top, ``func``, SS
+     - setup
+     - 9.14
+     - 13.22
+     - 13.22
+   * - top, ``func``, SS
+     - hold
+     - 19.16
+     - 19.22
+     - 19.22
+   * - top, ``func``, FF
+     - hold
+     - 5.03
+     - 6.98
+     - 5.34
+   * - top, ``shift``, SS
+     - setup
+     - 4,131.31
+     - 4,122.80
+     - 4,122.80
+   * - top, ``shift``, SS
+     - hold
+     - 22.71
+     - 22.82
+     - 22.82
+   * - top, ``shift``, FF
+     - hold
+     - 9.10
+     - 7.45
+     - 6.57
+
+The check does not pass yet. Three figures of the top miss by more than
+1 ps with the delivered SPEF, and one with sign-off's:
+
+* The delivered SPEF is the router's extraction, and sign-off extracts the
+  layout afresh. With sign-off's SPEF every SS figure equals sign-off's within
+  0.15 ps, so the SDC is not the cause. With the delivered SPEF the path from
+  ``u_regs.store_request`` to ``u_store.address[1]`` reads 9.14 ps against
+  21.2 ps.
+* At FF, sign-off counts each budget from the register nearest the mean of
+  that corner alone, and the delivered SDC from one register for both
+  corners. On the top's ``clk_core`` no register lies within 1 ps of the
+  mean at both corners (the nearest is 0.93 ps early at SS and 1.05 ps late
+  at FF), and the register chosen by the writing session makes the top's
+  ``func`` FF hold through ``scan_in[1]`` read 1.65 ps more than sign-off's.
+  With sign-off's FF register as reference pin it equals sign-off's 5.34 ps.
 
 Release 1.0
 -----------
@@ -357,5 +484,7 @@ limitations of this release:
   alignment".
 * Every figure that passes through the pattern store, and the power and IR
   drop, rest on the SRAM's typical-only view and are estimates.
-* The SDC of both modes source the sign-off command's own Tcl file for the
-  port budgets, as noted under "Hand-off views".
+* The SDC of release 1.0 was the project's own, which sources the sign-off
+  command's own Tcl file for the port budgets. The hand-off SDC is now
+  written with the budgets resolved (see "Hand-off constraints"), and its
+  check still misses at the top as described there.

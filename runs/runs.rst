@@ -161,3 +161,21 @@ the cell area in um2.
      -
      -
      -
+   * - Hand-off SDC on the closing run's build, clean sessions (11)
+     - lane
+     - hand-off SDC, 6 of 6 figures within 1 ps
+     - +31.0
+     - 0
+     - +9.1
+     -
+     -
+     -
+   * - Hand-off SDC on the closing run's build, clean sessions (11)
+     - top
+     - hand-off SDC, 3 of 6 figures within 1 ps
+     - +9.1
+     - 0
+     - +5.0
+     -
+     -
+     -

@@ -1,0 +1,106 @@
+# HAND-OFF CONSTRAINTS
+# The delivered SDC of each level and mode is written from a timing session
+# on the routed level, after the clock tree, with every port budget resolved
+# to a plain input or output delay. Chip integration then needs none of the
+# procedures that the project's own SDC sources.
+HANDOFF_MODES := func shift
+HANDOFF_LOGS ?= $(BUILD)/checks/handoff
+SIGNOFF_DIR ?= build/signoff
+
+handoff_source = $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC))
+handoff_sdc = $(HANDOFF)/$(1)/$(notdir $(call handoff_source,$(1),$(2)))
+handoff_sdcs = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))))
+
+# $(call handoff_sdc_rule,LEVEL,MODE)
+define handoff_sdc_rule
+$(call handoff_sdc,$(1),$(2)): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call handoff_source,$(1),$(2)) \
+		$(if $(filter func,$(2)),$(call sdc_files,$(1))) flow/handoff_sdc.tcl $($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "$(1): hand-off SDC of $(2), $$@"
+	@$$(call layout_env,$(1)) $$(call corner_env,$(1)) SDC_FILE=$(call handoff_source,$(1),$(2)) \
+		STAGE_IN=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef HANDOFF_SDC=$$@ \
+		$(LAYOUT_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).write.log 2>&1 \
+		|| { tail -20 $(HANDOFF_LOGS)/$(1).$(2).write.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+handoff-sdc: $(handoff_sdcs)
+
+# CLEAN SESSIONS
+# Runs are named LEVEL.MODE.CORNER. Each reads only what the hand-off holds:
+# the level's netlist, the corner's Liberty (at the top with the lane's
+# timing view) and SPEF, and the delivered SDC. Its worst slacks must equal
+# sign-off's figures of the same mode and corner within 1 ps, setup and hold
+# at SS and hold at FF.
+
+# The sessions run in OpenSTA. The router's timer gives no reconvergence
+# credit for a clock port's driver and wire (2.2 ps of the window at the
+# top) and read the lane's shift mode up to 20 ps off sign-off.
+HANDOFF_STA_CMD = sta -threads $(CHECK_THREADS) -no_init -no_splash -exit
+
+# $(call handoff_timing,SETTINGS,LOG)
+define handoff_timing
+	$(1) timeout $(CHECK_TIME_LIMIT) $(HANDOFF_STA_CMD) scripts/handoff_timing.tcl > $(2) 2>&1; echo $$? > $(2).status
+endef
+
+HANDOFF_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).SS $(level).$(mode).FF))
+
+handoff_level = $(word 1,$(subst ., ,$(1)))
+handoff_mode = $(word 2,$(subst ., ,$(1)))
+handoff_corner = $(word 3,$(subst ., ,$(1)))
+handoff_view = $(if $(filter FF,$(call handoff_corner,$(1))),fast,slow)
+
+# HANDOFF_PARASITICS=signoff times with sign-off's own extraction instead of
+# the delivered SPEF, which tells a fault of the SDC from one of the SPEF.
+HANDOFF_PARASITICS ?= views
+signoff_spef = $(SIGNOFF_DIR)/$(call handoff_level,$(1))$(SUFFIX)/parasitics/$(call handoff_corner,$(1)).spef
+view_spef = $(BUILD)/$(call handoff_level,$(1))/views/$(call handoff_level,$(1))_$(call handoff_view,$(1)).spef
+handoff_spef = $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(call signoff_spef,$(1)),$(call view_spef,$(1)))
+
+# $(call handoff_settings,RUN,SDC,REPORT)
+handoff_settings = CHECK_DESIGN=$(call handoff_level,$(1)) CHECK_MODE=$(call handoff_mode,$(1)) \
+	CHECK_CORNER=$(call handoff_corner,$(1)) \
+	CHECK_KINDS="$(if $(filter SS,$(call handoff_corner,$(1))),setup hold,hold)" \
+	CHECK_LIBS="$(call corner_libs,$(call handoff_corner,$(1))) $(SRAM_LIB) \
+	$(if $(filter ppg_top,$(call handoff_level,$(1))),$(BUILD)/ppg_lane/views/ppg_lane_$(call handoff_view,$(1)).lib)" \
+	CHECK_NETLIST=$(BUILD)/$(call handoff_level,$(1))/final.v \
+	CHECK_SPEF=$(call handoff_spef,$(1)) \
+	CHECK_SDC=$(2) CHECK_REPORT=$(3) \
+	CHECK_SIGNOFF_SDC=$(SIGNOFF_DIR)/$(call handoff_level,$(1))$(SUFFIX)/timing/$(call handoff_mode,$(1))/$(call handoff_corner,$(1))/effective.sdc
+
+handoff_report = $(SIGNOFF_DIR)/$(call handoff_level,$(1))$(SUFFIX)/report.json
+handoff_run_sdc = $(call handoff_sdc,$(call handoff_level,$(1)),$(call handoff_mode,$(1)))
+
+# $(call handoff_run_rule,RUN)
+define handoff_run_rule
+$(HANDOFF_LOGS)/$(1).log: $(call handoff_run_sdc,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@$$(call handoff_timing,$$(call handoff_settings,$(1),$(call handoff_run_sdc,$(1)),$$(call handoff_report,$(1))) \
+		CHECK_HELD_SDC=$(HANDOFF_LOGS)/$(1).held.sdc,$$@)
+endef
+$(foreach run,$(HANDOFF_RUNS),$(eval $(call handoff_run_rule,$(run))))
+
+check-handoff-sdc: $(addprefix $(HANDOFF_LOGS)/,$(addsuffix .log,$(HANDOFF_RUNS)))
+	@echo "hand-off SDC in clean sessions, $(HANDOFF)"
+	@sh scripts/verdict.sh $^
+
+# BAD INPUTS
+# The check must fail on the project's own SDC, which reads the sign-off
+# procedures, on a delivered SDC with one output budget of the window moved
+# by 5 ps, and on a sign-off report without the figure.
+HANDOFF_BAD := $(HANDOFF_LOGS)/bad
+HANDOFF_BAD_RUN := ppg_lane.func.SS
+
+check-handoff-sdc-bad: $(call handoff_sdc,ppg_lane,func)
+	@mkdir -p $(HANDOFF_BAD)
+	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(ppg_lane_SDC),$(call handoff_report,$(HANDOFF_BAD_RUN))) \
+		CHECK_HELD_SDC=$(HANDOFF_BAD)/sourced.held.sdc,$(HANDOFF_BAD)/sourced.log)
+	@sed -f tests/checks/handoff_window_budget.sed $(call handoff_sdc,ppg_lane,func) > $(HANDOFF_BAD)/window_budget.sdc
+	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(HANDOFF_BAD)/window_budget.sdc,$(call handoff_report,$(HANDOFF_BAD_RUN))) \
+		CHECK_HELD_SDC=$(HANDOFF_BAD)/window_budget.held.sdc,$(HANDOFF_BAD)/window_budget.log)
+	@sed -f tests/checks/handoff_figure_missing.sed $(call handoff_report,$(HANDOFF_BAD_RUN)) > $(HANDOFF_BAD)/report.json
+	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(call handoff_sdc,ppg_lane,func),$(HANDOFF_BAD)/report.json) \
+		CHECK_HELD_SDC=$(HANDOFF_BAD)/figure_missing.held.sdc,$(HANDOFF_BAD)/figure_missing.log)
+	@sh scripts/verdict.sh --bad $(addprefix $(HANDOFF_BAD)/,sourced.log window_budget.log figure_missing.log)
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad

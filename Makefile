@@ -321,10 +321,21 @@ HANDOFF_CORNERS := slow typical fast
 handoff_inputs = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef) $(BUILD)/$(1)/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$(1)/views/$(1)_$(corner),.lib .spef))
 
-# Each view session writes its corner's parasitics beside its timing view.
+# The parasitics handed off are extracted from the final DEF as sign-off
+# extracts them, with the kit's via resistances. The router's own extraction,
+# from which the timing views are written, read the top's setup up to 4 ps
+# off sign-off. One model serves every corner.
+EXTRACT_CMD := openroad -no_init -no_splash -exit
+
 define parasitics_rule
-$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef): $(BUILD)/$(1)/views/$(1).lef
-	@test -s $$@ || { echo "$$@ was not written by its view session"; exit 1; }
+$(BUILD)/$(1)/views/$(1)_slow.spef: $(BUILD)/$(1)/final.def flow/extract.tcl $($(1)_MACRO_LEFS)
+	@mkdir -p $$(@D)
+	@echo "$(1): hand-off parasitics"
+	@PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+		DEF_FILE=$(BUILD)/$(1)/final.def SPEF=$$@ $(EXTRACT_CMD) flow/extract.tcl > $(BUILD)/$(1)/logs/extract.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/extract.log; exit 1; }
+$(BUILD)/$(1)/views/$(1)_typical.spef $(BUILD)/$(1)/views/$(1)_fast.spef: $(BUILD)/$(1)/views/$(1)_slow.spef
+	cp $$< $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call parasitics_rule,$(level))))
 
@@ -346,8 +357,7 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
 		cp $(call handoff_inputs,$${level}) $(HANDOFF)/$${level}/; \
 		mv $(HANDOFF)/$${level}/final.v $(HANDOFF)/$${level}/$${level}.v; \
 	done
-	cp $(ppg_lane_SDC) $(ppg_lane_SHIFT_SDC) $(HANDOFF)/ppg_lane/
-	cp $(ppg_top_SDC) $(ppg_top_SHIFT_SDC) $(HANDOFF)/ppg_top/
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-sdc
 	cp $(WINDOW_REPORTS)/window_lane*.txt $(SOUTH_PINS) $(HANDOFF)/ppg_top/
 	python3 flow/south_pins.py $(BUILD)/ppg_lane/final.def $(HANDOFF)/ppg_lane/south_pins.csv
 .PHONY: handoff south-pins
@@ -369,6 +379,7 @@ clean:
 
 # OWN CHECKS
 include checks.mk
+include handoff.mk
 
 # README PICTURES
 # doc/images/ppg_top.png (the routed top, with the lanes as blocks) and

@@ -4,34 +4,42 @@
 # to a plain input or output delay. Chip integration then needs none of the
 # procedures that the project's own SDC sources.
 HANDOFF_MODES := func shift
+HANDOFF_VIEWS := slow typical fast
 HANDOFF_LOGS ?= $(BUILD)/checks/handoff
 SIGNOFF_DIR ?= build/signoff
 
 handoff_source = $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC))
-handoff_sdc = $(HANDOFF)/$(1)/$(notdir $(call handoff_source,$(1),$(2)))
-handoff_sdcs = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))))
+handoff_sdc = $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
+handoff_sdcs = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_VIEWS),\
+	$(call handoff_sdc,$(level),$(mode),$(view)))))
+handoff_view_libs = $(if $(filter slow,$(2)),$(CELL_LIBS) $($(1)_MACRO_LIBS),$(if $(filter fast,$(2)),\
+	$(FAST_CELL_LIBS) $($(1)_FAST_MACRO_LIBS),$(call corner_libs,TT) $($(1)_TYPICAL_MACRO_LIBS)))
 
-# $(call handoff_sdc_rule,LEVEL,MODE)
+# Each file is written in a session of one corner with that corner's view
+# parasitics, as sign-off times the level.
+# $(call handoff_sdc_rule,LEVEL,MODE,VIEW)
 define handoff_sdc_rule
-$(call handoff_sdc,$(1),$(2)): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call handoff_source,$(1),$(2)) \
-		$(if $(filter func,$(2)),$(call sdc_files,$(1))) flow/handoff_sdc.tcl $($(1)_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS)
+$(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1)_$(3).spef $(call handoff_source,$(1),$(2)) \
+		$(if $(filter func,$(2)),$(call sdc_files,$(1))) flow/handoff_sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	@echo "$(1): hand-off SDC of $(2), $$@"
-	@$$(call layout_env,$(1)) $$(call corner_env,$(1)) SDC_FILE=$(call handoff_source,$(1),$(2)) \
-		STAGE_IN=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef HANDOFF_SDC=$$@ \
-		$(LAYOUT_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).write.log 2>&1 \
-		|| { tail -20 $(HANDOFF_LOGS)/$(1).$(2).write.log; exit 1; }
+	@echo "$(1): hand-off SDC of $(2) at $(3), $$@"
+	@$$(call layout_env,$(1)) SDC_FILE=$(call handoff_source,$(1),$(2)) VIEW=$(3) \
+		CELL_LIBS="$(call handoff_view_libs,$(1),$(3))" MACRO_LIBS= \
+		STAGE_IN=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/views/$(1)_$(3).spef HANDOFF_SDC=$$@ \
+		$(LAYOUT_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(3).write.log 2>&1 \
+		|| { tail -20 $(HANDOFF_LOGS)/$(1).$(2).$(3).write.log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_VIEWS),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(view))))))
 
 handoff-sdc: $(handoff_sdcs)
 
 # CLEAN SESSIONS
 # Runs are named LEVEL.MODE.CORNER. Each reads only what the hand-off holds:
 # the level's netlist, the corner's Liberty (at the top with the lane's
-# timing view) and SPEF, and the delivered SDC. Its worst slacks must equal
-# sign-off's figures of the same mode and corner within 1 ps, setup and hold
-# at SS and hold at FF.
+# timing view) and SPEF, and the delivered SDC of the corner. Its worst
+# setup and hold slacks must equal sign-off's figures of the same mode and
+# corner within 1 ps, at SS, TT and FF.
 
 # The sessions run in OpenSTA. The router's timer gives no reconvergence
 # credit for a clock port's driver and wire (2.2 ps of the window at the
@@ -43,12 +51,12 @@ define handoff_timing
 	$(1) timeout $(CHECK_TIME_LIMIT) $(HANDOFF_STA_CMD) scripts/handoff_timing.tcl > $(2) 2>&1; echo $$? > $(2).status
 endef
 
-HANDOFF_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).SS $(level).$(mode).FF))
+HANDOFF_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).SS $(level).$(mode).TT $(level).$(mode).FF))
 
 handoff_level = $(word 1,$(subst ., ,$(1)))
 handoff_mode = $(word 2,$(subst ., ,$(1)))
 handoff_corner = $(word 3,$(subst ., ,$(1)))
-handoff_view = $(if $(filter FF,$(call handoff_corner,$(1))),fast,slow)
+handoff_view = $(if $(filter FF,$(call handoff_corner,$(1))),fast,$(if $(filter TT,$(call handoff_corner,$(1))),typical,slow))
 
 # HANDOFF_PARASITICS=signoff times with sign-off's own extraction instead of
 # the delivered SPEF, which tells a fault of the SDC from one of the SPEF.
@@ -60,7 +68,7 @@ handoff_spef = $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(call signoff_spef,
 # $(call handoff_settings,RUN,SDC,REPORT)
 handoff_settings = CHECK_DESIGN=$(call handoff_level,$(1)) CHECK_MODE=$(call handoff_mode,$(1)) \
 	CHECK_CORNER=$(call handoff_corner,$(1)) \
-	CHECK_KINDS="$(if $(filter SS,$(call handoff_corner,$(1))),setup hold,hold)" \
+	CHECK_KINDS="setup hold" \
 	CHECK_LIBS="$(call corner_libs,$(call handoff_corner,$(1))) $(SRAM_LIB) \
 	$(if $(filter ppg_top,$(call handoff_level,$(1))),$(BUILD)/ppg_lane/views/ppg_lane_$(call handoff_view,$(1)).lib)" \
 	CHECK_NETLIST=$(BUILD)/$(call handoff_level,$(1))/final.v \
@@ -69,7 +77,7 @@ handoff_settings = CHECK_DESIGN=$(call handoff_level,$(1)) CHECK_MODE=$(call han
 	CHECK_SIGNOFF_SDC=$(SIGNOFF_DIR)/$(call handoff_level,$(1))$(SUFFIX)/timing/$(call handoff_mode,$(1))/$(call handoff_corner,$(1))/effective.sdc
 
 handoff_report = $(SIGNOFF_DIR)/$(call handoff_level,$(1))$(SUFFIX)/report.json
-handoff_run_sdc = $(call handoff_sdc,$(call handoff_level,$(1)),$(call handoff_mode,$(1)))
+handoff_run_sdc = $(call handoff_sdc,$(call handoff_level,$(1)),$(call handoff_mode,$(1)),$(call handoff_view,$(1)))
 
 # $(call handoff_run_rule,RUN)
 define handoff_run_rule
@@ -91,15 +99,15 @@ check-handoff-sdc: $(addprefix $(HANDOFF_LOGS)/,$(addsuffix .log,$(HANDOFF_RUNS)
 HANDOFF_BAD := $(HANDOFF_LOGS)/bad
 HANDOFF_BAD_RUN := ppg_lane.func.SS
 
-check-handoff-sdc-bad: $(call handoff_sdc,ppg_lane,func)
+check-handoff-sdc-bad: $(call handoff_sdc,ppg_lane,func,slow)
 	@mkdir -p $(HANDOFF_BAD)
 	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(ppg_lane_SDC),$(call handoff_report,$(HANDOFF_BAD_RUN))) \
 		CHECK_HELD_SDC=$(HANDOFF_BAD)/sourced.held.sdc,$(HANDOFF_BAD)/sourced.log)
-	@sed -f tests/checks/handoff_window_budget.sed $(call handoff_sdc,ppg_lane,func) > $(HANDOFF_BAD)/window_budget.sdc
+	@sed -f tests/checks/handoff_window_budget.sed $(call handoff_sdc,ppg_lane,func,slow) > $(HANDOFF_BAD)/window_budget.sdc
 	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(HANDOFF_BAD)/window_budget.sdc,$(call handoff_report,$(HANDOFF_BAD_RUN))) \
 		CHECK_HELD_SDC=$(HANDOFF_BAD)/window_budget.held.sdc,$(HANDOFF_BAD)/window_budget.log)
 	@sed -f tests/checks/handoff_figure_missing.sed $(call handoff_report,$(HANDOFF_BAD_RUN)) > $(HANDOFF_BAD)/report.json
-	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(call handoff_sdc,ppg_lane,func),$(HANDOFF_BAD)/report.json) \
+	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(call handoff_sdc,ppg_lane,func,slow),$(HANDOFF_BAD)/report.json) \
 		CHECK_HELD_SDC=$(HANDOFF_BAD)/figure_missing.held.sdc,$(HANDOFF_BAD)/figure_missing.log)
 	@sh scripts/verdict.sh --bad $(addprefix $(HANDOFF_BAD)/,sourced.log window_budget.log figure_missing.log)
 

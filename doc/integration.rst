@@ -283,8 +283,8 @@ Hand-off views
 ``make handoff`` builds every view of both levels from the final databases
 and collects them in ``build/handoff/ppg_lane`` and ``build/handoff/ppg_top``.
 It writes the window reports and the pin order into ``handoff/`` again on
-the way. Each timing view and its SPEF is written in a session with one
-corner's libraries loaded, from constraints without the port drivers.
+the way. Each timing view is written in a session with one corner's
+libraries loaded, from constraints without the port drivers.
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +308,15 @@ corner's libraries loaded, from constraints without the port drivers.
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - SS, TT, FF
-     - ``make views-LEVEL``
+     - ``make handoff``
    * - Verilog netlist
      - ``LEVEL.v``
      -
      - ``make LEVEL``
    * - SDC
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - ``func``, ``shift``
+     - ``LEVEL.MODE.CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
+       ``typical`` and ``fast``
+     - ``func``, ``shift``; SS, TT, FF
      - ``make handoff-sdc``
    * - Window reports
      - ``window_lane0.txt`` to ``window_lane3.txt``
@@ -347,15 +348,19 @@ registers of its clock. They get that arrival from procedures in the sign-off
 command's own Tcl file, which they source, so they cannot be read outside this
 project. The delivered SDC carries the budgets as plain constraints instead.
 
-``make handoff-sdc`` writes the SDC of each level and mode from a timing
-session on the level's final database and SPEF, after the clock tree, with
-the SS and FF libraries loaded together (``flow/handoff_sdc.tcl``). The
-session reads the project's SDC and writes back what the timer holds:
+``make handoff-sdc`` writes one SDC for each level, mode and corner
+(``LEVEL.MODE.CORNER.sdc``, with ``slow``, ``typical`` and ``fast``) from a
+timing session on the level's final database after the clock tree
+(``flow/handoff_sdc.tcl``). Each session loads one corner's libraries and
+the delivered SPEF, reads the project's SDC and writes back what the timer
+holds:
 
 * A budget that follows the clock tree becomes a ``set_input_delay`` or
   ``set_output_delay`` with ``-reference_pin``. The pin is the clock pin of
-  the register nearest the mean arrival at SS and FF together, so the budget
-  moves with the tree at either corner.
+  the register nearest the mean arrival at that corner, which is the
+  register that sign-off counts from at the same corner. No register lies
+  within 1 ps of the mean at both SS and FF on the top's ``clk_core``, so a
+  single file for every corner would move a budget by up to 1.65 ps.
 * A budget against a clock without registers of its own (``clk_axi_out``)
   or against the clock's edge (resets, configuration) stays a plain delay.
 * Every clock is propagated, the forwarded clocks and ``clk_axi_out``
@@ -365,7 +370,13 @@ session reads the project's SDC and writes back what the timer holds:
   exception are kept as the project's SDC sets them.
 
 The file holds no Tcl procedure and reads no other file. Its first lines name
-the SDC and the database that it was written from.
+the SDC, the database and the SPEF that it was written from.
+
+The delivered SPEF is extracted from the final DEF by OpenROAD with the
+kit's rules and via resistances, as sign-off extracts it, and equals
+sign-off's extraction line for line apart from its header. The router's own
+extraction, from which the timing views are written, read the top's setup
+4.1 ps short of sign-off (run record "Hand-off SDC").
 
 ``make check-handoff-sdc`` reads each delivered SDC in a clean OpenSTA
 session with only the hand-off views: the level's netlist, the kit's Liberty
@@ -374,98 +385,13 @@ corner) and the level's SPEF, one corner a session. A run fails if the SDC
 reads another file, if it stops with an error, if any of its queries finds
 nothing, if the constraints that the session holds differ from those that
 sign-off held at that mode and corner (reference pins aside), if sign-off's
-report lacks the figure, or if the worst slack is more than 1 ps from
-sign-off's. ``HANDOFF_PARASITICS=signoff`` puts sign-off's own extraction in
-place of the delivered SPEF.
+report lacks the figure, or if the worst setup or hold slack is more than
+1 ps from sign-off's. ``make handoff`` runs it on the way.
 
-On the closing run's build (run record "Hand-off SDC") the SDC loaded
-cleanly in every session and the constraints equalled sign-off's. The worst
-slacks, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level, mode, corner
-     - Slack
-     - Delivered SPEF
-     - Sign-off's SPEF
-     - Sign-off
-   * - lane, ``func``, SS
-     - setup
-     - 31.00
-     - 30.85
-     - 30.85
-   * - lane, ``func``, SS
-     - hold
-     - 30.42
-     - 29.77
-     - 29.77
-   * - lane, ``func``, FF
-     - hold
-     - 9.05
-     - 9.08
-     - 9.24
-   * - lane, ``shift``, SS
-     - setup
-     - 4,461.85
-     - 4,462.39
-     - 4,462.24
-   * - lane, ``shift``, SS
-     - hold
-     - 30.72
-     - 29.77
-     - 29.77
-   * - lane, ``shift``, FF
-     - hold
-     - 9.05
-     - 9.08
-     - 9.24
-   * - top, ``func``, SS
-     - setup
-     - 9.14
-     - 13.22
-     - 13.22
-   * - top, ``func``, SS
-     - hold
-     - 19.16
-     - 19.22
-     - 19.22
-   * - top, ``func``, FF
-     - hold
-     - 5.03
-     - 6.98
-     - 5.34
-   * - top, ``shift``, SS
-     - setup
-     - 4,131.31
-     - 4,122.80
-     - 4,122.80
-   * - top, ``shift``, SS
-     - hold
-     - 22.71
-     - 22.82
-     - 22.82
-   * - top, ``shift``, FF
-     - hold
-     - 9.10
-     - 7.45
-     - 6.57
-
-The check does not pass yet. Three figures of the top miss by more than
-1 ps with the delivered SPEF, and one with sign-off's:
-
-* The delivered SPEF is the router's extraction, and sign-off extracts the
-  layout afresh. With sign-off's SPEF every SS figure equals sign-off's within
-  0.15 ps, so the SDC is not the cause. With the delivered SPEF the path from
-  ``u_regs.store_request`` to ``u_store.address[1]`` reads 9.14 ps against
-  21.2 ps.
-* At FF, sign-off counts each budget from the register nearest the mean of
-  that corner alone, and the delivered SDC from one register for both
-  corners. On the top's ``clk_core`` no register lies within 1 ps of the
-  mean at both corners (the nearest is 0.93 ps early at SS and 1.05 ps late
-  at FF), and the register chosen by the writing session makes the top's
-  ``func`` FF hold through ``scan_in[1]`` read 1.65 ps more than sign-off's.
-  With sign-off's FF register as reference pin it equals sign-off's 5.34 ps.
+On the build of release 1.0, rebuilt by the current scripts with the same
+layouts, all 48 figures (two levels, two modes, SS, TT and FF, setup and
+hold) lay within 0.15 ps of sign-off's, 44 of them within 0.001 ps (run
+record "Hand-off SDC").
 
 Release 1.0
 -----------
@@ -485,6 +411,6 @@ limitations of this release:
 * Every figure that passes through the pattern store, and the power and IR
   drop, rest on the SRAM's typical-only view and are estimates.
 * The SDC of release 1.0 was the project's own, which sources the sign-off
-  command's own Tcl file for the port budgets. The hand-off SDC is now
-  written with the budgets resolved (see "Hand-off constraints"), and its
-  check still misses at the top as described there.
+  command's own Tcl file for the port budgets. From release 1.0.1 the
+  hand-off SDC is written with the budgets resolved (see "Hand-off
+  constraints").

@@ -14,10 +14,10 @@ if {$library_corners ne [list $corner_code]} {
 
 # PARASITICS
 # The kit's rules hold one model, which serves every corner. Each corner's
-# file is extracted in its own session and read back, so that the timing
-# view rests on the parasitics handed off with it.
+# file is extracted in its own session and read back. The parasitics handed
+# off are extracted apart, as sign-off extracts them.
 set parasitics_ready 1
-set spef $views/$::env(DESIGN)_$::env(VIEW).spef
+set spef $views/router_$::env(VIEW).spef
 define_process_corner -ext_model_index 0 $corner_code
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef

@@ -163,14 +163,38 @@ with the late window budget of ``tx_data[582]`` moved from -75 to -70 ps
 comparison with sign-off's constraints, and the third a copy of sign-off's
 report without the figure.
 
+Second attempt: sign-off's extraction, one corner a file
+-------------------------------------------------------
+
+Both causes were taken at their source:
+
+* The delivered SPEF is now extracted from the final DEF by OpenROAD with the
+  kit's rules, after giving the cut layers the resistances of the kit's RC
+  settings (``flow/extract.tcl``). For the lane it equals sign-off's
+  ``parasitics/SS.spef`` line for line apart from the header. The router's
+  extraction still writes the timing views, so the lanes' Liberty and every
+  layout stay as they were.
+* The SDC is written once for each corner, from a session with only that
+  corner's libraries and the delivered SPEF, so each reference pin is the
+  one that sign-off takes at that corner.
+
+The check now also times TT, and setup at FF. On the same build (release
+1.0's layouts, rebuilt by the current scripts into identical final DEF and
+netlists) against the closing run's sign-off reports, ``make
+check-handoff-sdc`` ended ``48 passed, 0 failed``. The largest differences::
+
+    ppg_top func FF: hold slack 5.479 ps at u_store.stage_data[47]$_SDFFE_PP0P_/SI, sign-off 5.337 ps, 0.142 ps apart  pass
+    ppg_top shift FF: hold slack 6.646 ps at u_store.stage_data[47]$_SDFFE_PP0P_/SI, sign-off 6.573 ps, 0.073 ps apart  pass
+    ppg_top shift SS: setup slack 4122.798 ps at scan_out[6], sign-off 4122.799 ps, 0.001 ps apart  pass
+
+The other 45 figures are equal to 0.001 ps or better, the top's ``func`` SS
+setup at ``tx_data2[263]`` among them (13.223 ps). The bad inputs failed
+again, the window budget by 5.000 ps (25.845 against 30.845 ps).
+
 Open
 ----
 
-* The check does not pass on the release's build at the top, as above. The
-  SPEF misses need the views to be extracted as sign-off extracts, which
-  was not tried. The FF miss of 1.65 ps is what one reference pin for both
-  corners leaves on the top's ``clk_core``.
-* ``make handoff`` itself was not run. The SDC rules were run through
-  ``handoff.mk`` beside the Makefile, with the closing run's files marked
-  old.
-* The 1.25 GHz grade has no build yet, so its hand-off SDC was not written.
+* The lane's timing views still rest on the router's extraction. The lane's
+  own figures read up to 0.65 ps apart from sign-off's with it (first table),
+  which the check does not see, since the top is judged with the same views
+  that sign-off reads.

@@ -179,3 +179,39 @@ the cell area in um2.
      -
      -
      -
+   * - Trial at 800 ps, scan budgets of 857 ps (12)
+     - lane
+     - GDS, flow's timing
+     - +13.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 4,765
+   * - Trial at 800 ps, scan budgets of 857 ps (12)
+     - top
+     - GDS, flow's timing
+     - -15.0
+     - -15
+     - +10.3
+     - 0
+     - 0
+     - 43,539
+   * - 1.25 GHz grade, first run (12)
+     - lane
+     - GDS, whole sign-off, all but record
+     - +31.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,766
+   * - 1.25 GHz grade, first run (12)
+     - top
+     - GDS, whole sign-off, all but record and levels
+     - +10.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 43,550

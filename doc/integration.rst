@@ -340,6 +340,19 @@ Notes on the views:
   budget resolved, as described below. The project's own SDC in
   ``constraints/`` are not delivered.
 
+Speed grade 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+The block also comes in a 1.25 GHz grade, which runs every lane at 120 GBd
+(800 ps on ``clk_core``, every ``tx_wclkK`` and ``tx_fclkK``, 1,600 ps on
+``clk_axi``). It has the same RTL, ports, pins, outlines and floorplan, and
+is closed again in a build of its own. ``make GRADE=1g25 handoff`` delivers
+the same views in ``build/1g25/handoff`` and writes its window reports and
+pin order into ``handoff/1g25/``. Its SDC carry the grade's periods and the
+budgets of the constraints note ("Speed grades"): AXI4-Lite 880 ps,
+``trigger_in`` and ``marker_out`` 360 ps, and the same +/-75 ps window,
+which leaves -65 to +51 ps after uncertainty.
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -388,10 +401,9 @@ sign-off held at that mode and corner (reference pins aside), if sign-off's
 report lacks the figure, or if the worst setup or hold slack is more than
 1 ps from sign-off's. ``make handoff`` runs it on the way.
 
-On the build of release 1.0, rebuilt by the current scripts with the same
-layouts, all 48 figures (two levels, two modes, SS, TT and FF, setup and
-hold) lay within 0.15 ps of sign-off's, 44 of them within 0.001 ps (run
-record "Hand-off SDC").
+In the release 1.0.1 run all 24 worst slacks (two levels, two modes, SS, TT
+and FF, setup and hold) lay within 0.21 ps of sign-off's, 17 of them within
+0.001 ps (run record "Hand-off SDC").
 
 Release 1.0
 -----------
@@ -414,3 +426,21 @@ limitations of this release:
   command's own Tcl file for the port budgets. From release 1.0.1 the
   hand-off SDC is written with the budgets resolved (see "Hand-off
   constraints").
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 has the layouts of release 1.0 and a hand-off that integration
+can read on its own. ``make signoff`` from a clean checkout of commit
+67f8e9c gave SIGNOFF PASS for both levels with every own check passing, and
+``make handoff`` passed its check of the delivered SDC (run record "Release
+1.0.1"). It differs from release 1.0 in these points:
+
+* One SDC for each level, mode and corner, with every budget resolved (see
+  "Hand-off constraints"), in place of the project's own SDC.
+* The SPEF is extracted as sign-off extracts it. The timing views and the
+  layouts are unchanged.
+* Alignment of the lanes by the chip, from their phases at the DAC outputs
+  (see "Lane alignment").
+
+Its known limitations are those of release 1.0 apart from the SDC.

@@ -181,15 +181,23 @@ Both causes were taken at their source:
 The check now also times TT, and setup at FF. On the same build (release
 1.0's layouts, rebuilt by the current scripts into identical final DEF and
 netlists) against the closing run's sign-off reports, ``make
-check-handoff-sdc`` ended ``48 passed, 0 failed``. The largest differences::
+check-handoff-sdc`` ended ``48 passed, 0 failed`` (four items a session:
+the SDC loads, the constraints equal sign-off's, the worst setup and the
+worst hold slack). The seven of the 24 slacks that differ by more than
+0.001 ps::
 
+    ppg_lane func FF: hold slack 9.152 ps at u_input.data_q[156]$_DFF_P_/D, sign-off 9.244 ps, 0.092 ps apart  pass
+    ppg_lane shift FF: setup slack 4584.755 ps at scan_out[1], sign-off 4584.560 ps, 0.195 ps apart  pass
+    ppg_lane shift FF: hold slack 9.152 ps at u_input.data_q[156]$_DFF_P_/D, sign-off 9.244 ps, 0.092 ps apart  pass
+    ppg_lane shift SS: setup slack 4462.312 ps at scan_out[1], sign-off 4462.244 ps, 0.068 ps apart  pass
+    ppg_lane shift TT: setup slack 4539.692 ps at scan_out[1], sign-off 4539.896 ps, 0.204 ps apart  pass
     ppg_top func FF: hold slack 5.479 ps at u_store.stage_data[47]$_SDFFE_PP0P_/SI, sign-off 5.337 ps, 0.142 ps apart  pass
     ppg_top shift FF: hold slack 6.646 ps at u_store.stage_data[47]$_SDFFE_PP0P_/SI, sign-off 6.573 ps, 0.073 ps apart  pass
-    ppg_top shift SS: setup slack 4122.798 ps at scan_out[6], sign-off 4122.799 ps, 0.001 ps apart  pass
 
-The other 45 figures are equal to 0.001 ps or better, the top's ``func`` SS
-setup at ``tx_data2[263]`` among them (13.223 ps). The bad inputs failed
-again, the window budget by 5.000 ps (25.845 against 30.845 ps).
+The top's ``func`` SS setup at ``tx_data2[263]`` is among the other 17
+(13.223 ps against 13.223 ps). The bad inputs failed again, the window
+budget by 5.000 ps (25.845 against 30.845 ps). The release 1.0.1 run gave
+the same 24 figures against its own sign-off reports.
 
 Open
 ----

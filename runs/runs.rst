@@ -215,3 +215,21 @@ the cell area in um2.
      - 0
      - 0
      - 43,550
+   * - Release 1.0.1, 67f8e9c (13)
+     - lane
+     - GDS, whole sign-off PASS
+     - +30.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,767
+   * - Release 1.0.1, 67f8e9c (13)
+     - top
+     - GDS, whole sign-off PASS, hand-off SDC 48 of 48
+     - +13.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 43,618

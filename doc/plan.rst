@@ -505,6 +505,16 @@ estimates:
 SLVT is held to at most 28% of the cells and goes first to the three
 one-cycle loops and the rotator and FIR stages.
 
+At 800 ps, the 1.25 GHz grade, the same sums leave about 600 ps for logic
+inside a partition and about 490 ps into a lane. The AXI ports leave 1,600 -
+880 - 48 - 42 = 630 ps in and 1,600 - 880 - 48 - 95 = 577 ps out, and
+``trigger_in`` and ``marker_out`` 360 ps of 800 leave 376 ps in and 326 ps
+out. At 857 ps the lane's worst register path (the FIR) had 40.5 ps and the
+top's (the register file into the pattern store's address) 21.2 ps, so both
+had to gain about 20 ps and 40 to 50 ps. The grade is built by the same
+scripts at its own period, so synthesis and repair choose their Vt and sizes
+for 800 ps.
+
 Output window
 -------------
 

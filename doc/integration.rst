@@ -444,3 +444,14 @@ can read on its own. ``make signoff`` from a clean checkout of commit
   (see "Lane alignment").
 
 Its known limitations are those of release 1.0 apart from the SDC.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.25 GHz grade (see "Speed grade 1.25 GHz") and keeps
+the 1.1667 GHz grade exactly as in release 1.0.1. From one clean checkout of
+commit 4633ea2, ``make signoff`` and ``make GRADE=1g25 signoff`` gave
+SIGNOFF PASS at both levels of both grades with every own check passing,
+and ``make GRADE=1g25 handoff`` delivered the grade's views and passed its
+check of the delivered SDC (run record "Release 1.1"). Its known
+limitations are those of release 1.0.1.

@@ -233,3 +233,21 @@ the cell area in um2.
      - 0
      - 0
      - 43,618
+   * - Release 1.1, 4633ea2, 1.25 GHz grade (14)
+     - lane
+     - GDS, whole sign-off PASS
+     - +31.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,766
+   * - Release 1.1, 4633ea2, 1.25 GHz grade (14)
+     - top
+     - GDS, whole sign-off PASS
+     - +10.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 43,550

@@ -16,6 +16,23 @@ ppg_lane,setup_slack_ns,0.030845
 ppg_lane,synth_cells,26659
 ppg_lane,timed_endpoints,24876
 ppg_lane,wire_length_um,187788
+ppg_lane_1g25,bench_symbols_per_wclk,96
+ppg_lane_1g25,bench_workload_end_ns,6884
+ppg_lane_1g25,bench_workload_start_ns,4484
+ppg_lane_1g25,cell_area_um2,4739.48
+ppg_lane_1g25,core_area_um2,7672.35
+ppg_lane_1g25,die_area_um2,7874.6
+ppg_lane_1g25,excepted_endpoints,3024
+ppg_lane_1g25,exceptions,18
+ppg_lane_1g25,hold_slack_ns,0.009206
+ppg_lane_1g25,max_delays_ns,10.8
+ppg_lane_1g25,multicycles,-1
+ppg_lane_1g25,period_ns,0.8
+ppg_lane_1g25,power_mw,16.6517
+ppg_lane_1g25,setup_slack_ns,0.031077
+ppg_lane_1g25,synth_cells,26716
+ppg_lane_1g25,timed_endpoints,24876
+ppg_lane_1g25,wire_length_um,183614
 ppg_top,bench_symbols_per_wclk,96
 ppg_top,bench_workload_end_ns,7374
 ppg_top,bench_workload_start_ns,4803
@@ -33,3 +50,20 @@ ppg_top,setup_slack_ns,0.013223
 ppg_top,synth_cells,13242
 ppg_top,timed_endpoints,25538
 ppg_top,wire_length_um,397001
+ppg_top_1g25,bench_symbols_per_wclk,96
+ppg_top_1g25,bench_workload_end_ns,6884
+ppg_top_1g25,bench_workload_start_ns,4484
+ppg_top_1g25,cell_area_um2,3481.24
+ppg_top_1g25,core_area_um2,66008.9
+ppg_top_1g25,die_area_um2,66008.9
+ppg_top_1g25,excepted_endpoints,6760
+ppg_top_1g25,exceptions,20
+ppg_top_1g25,hold_slack_ns,0.008442
+ppg_top_1g25,max_delays_ns,12.4
+ppg_top_1g25,multicycles,-1
+ppg_top_1g25,period_ns,0.8
+ppg_top_1g25,power_mw,181.142
+ppg_top_1g25,setup_slack_ns,0.010849
+ppg_top_1g25,synth_cells,13260
+ppg_top_1g25,timed_endpoints,25538
+ppg_top_1g25,wire_length_um,395060

@@ -61,4 +61,7 @@ Worst paths of the 1.25 GHz grade at the end, from sign-off:
      - +26.6 ps, ``tx_data2[42]`` (window)
      - +8.4 ps, ``scan_in[2]`` to ``u_jump.square[635]``/SI
 
-Sign-off's release bars (``--release``) were not run for either grade.
+Sign-off's release bars (``--release``) then passed on the same build for
+the 1.25 GHz grade: SIGNOFF PASS ``ppg_lane_1g25`` (28 checks) and
+``ppg_top_1g25`` (30 checks). They were not run again for the 1.1667 GHz
+grade, whose layouts are those that passed them in release 1.0.

@@ -8,7 +8,9 @@ with a failing case. The plan was then fixed. A second review, made by
 reading the plan and the requirements with nothing run, found the cases S1
 to S5; the table gives the outcome of each. After release 1.0 a proposed
 change to report each lane's start word was reviewed by working cases
-through it (W1 to W5). That change was not made.
+through it (W1 to W5). That change was not made. After release 1.1 the
+functional ECO that adds bit error insertion (ECO1) was reviewed the same way
+(E1 to E5), and the plan was corrected for every case.
 
 First review
 ------------
@@ -315,3 +317,98 @@ that run covers the part of the design that stays.
        and valid would be set only once lanes 0 and K had read a first since
        the release.
      - Holds. Moot, change withdrawn.
+
+Review of ECO1: bit error insertion
+-----------------------------------
+
+ECO1 gives each lane a command that inverts one bit of its pattern, made as a
+functional ECO on the released 1.1667 GHz databases. A reviewer with no part
+in the plan read the requirements, the plan and the released interface
+specification and worked cases through the change. The lane function held
+for static and swept rotation, stop and start, the one-word adjustment and an
+``rst_core_n`` that meets a request. The five faults below were shown, and the
+plan now carries a fix for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome and test
+   * - E1
+     - The lane's frozen ``func`` and ``shift`` SDC find the handshake ports
+       by name patterns, and the names first planned for the new ports
+       (``err_request`` and ``err_ack``) match none of them. Neither port gets
+       an input or output delay, a one-period max delay or a hold false path,
+       so sign-off's ``constrained`` check fails on ``ppg_lane_eco1`` and the
+       lane's timing view has no bounded arc for either port.
+     - medium
+     - The ports are named ``cfg_error`` and ``cfg_error_ack``. Each ECO
+       configuration has its own SDC per mode, which reads the frozen SDC and
+       constrains each new port as its counterpart in the update handshake,
+       with a crossing entry like ``cfg_update``'s.
+     - Fixed in the plan. Sign-off's ``constrained`` and ``crossings`` checks
+       on ``ppg_lane_eco1`` and ``ppg_top_eco1``, with the ECO
+       configurations' own SDC in each mode.
+   * - E2
+     - The top's final database holds the released ``ppg_lane`` master with
+       964 signal pins. A frozen master cannot gain a pin, a swap to the
+       966-pin master fails on the pin count, and recreating ``u_lane0`` to
+       ``u_lane3`` disconnects about 3,860 nets and counts as removed cells.
+       Synthesis of the patched top against the released lane Liberty fails
+       as well, because that view has neither new pin.
+     - high
+     - The top ECO starts from the top's released final DEF, read with the ECO
+       lane's LEF, and its ``[frozen]`` start is that DEF. The patched top is
+       synthesized against the ECO lane's Liberty. The lane's ``[frozen]``
+       keeps every pin in place with only the two new pins excepted, so each
+       old pin is checked before the top relies on it.
+     - Fixed in the plan. Sign-off's ``frozen`` check on ``ppg_lane_eco1`` and
+       ``ppg_top_eco1``, and its ``levels`` check on ``ppg_top_eco1``, whose
+       ECO starts from the top's released final DEF read with the ECO lane's
+       abstract.
+   * - E3
+     - An ``ERROR`` write executes at ``clk_axi`` edge N with ``axi_bready``
+       held low, and ``rst_axi_n`` asserts at N+1, so the response is
+       dropped. The bit has been inverted and pending clears within about
+       8 ns. ``ERROR`` was first planned as write-only, so every register then
+       reads exactly as if the write had never been accepted, and the
+       expected error count is uncertain by one.
+     - medium
+     - ``ERROR`` bit 0 is a request bit that reads back, like ``UPDATE``'s, so
+       software reads it after the reset to learn whether the write acted.
+     - Fixed in the plan. Bench run ``error_axi_reset`` asserts ``rst_axi_n``
+       in the middle of an ``ERROR`` write, reads the bit back and checks the
+       error count.
+   * - E4
+     - The plan tied the word that carries the error to the cycle in which
+       the lane's synchronizer captures the request. A request toggled at
+       t = 0, with lane K's ``tx_wclk`` rising at 60 ps, is captured at 60 ps
+       in RTL but at 917 ps in the netlist, one word later, and sign-off runs
+       the bench on both. With precoding or the FIR one inverted bit changes
+       several codes, so counting differing codes cannot show that exactly
+       one bit was inverted.
+     - medium
+     - The word is stated at the ports (interface specification, "Bit error
+       insertion"). A request whose response comes before a run's start or
+       trigger hits ``w_0`` exactly, and one in mid-run hits word i or i+1,
+       either being allowed. The bench compares the output with the model's
+       for both and requires exactly one to match.
+     - Fixed in the plan. Bench runs ``error_sources`` and ``error_idle``, on
+       the RTL and on the ECO netlists.
+   * - E5
+     - ``rst_wclk1_n`` pulses in mid-run. The broadcast keeps ``run`` high,
+       but lane 1 sends the idle code until the next ``first``. Had the lane
+       aimed the error by the broadcast run bit, an ``ERROR`` write accepted
+       after ready returns would invert a bit of a word that goes out as
+       idle, and pending would clear with no error sent.
+     - low
+     - The error goes into the first word whose run bit is high at the output
+       of the lane's elastic buffer. That bit stays low after the lane's reset
+       until the lane has read a word marked ``first``.
+     - Fixed in the plan. Bench run ``error_lane_reset`` resets one lane in
+       mid-run, writes ``ERROR``, checks that pending stays set, and looks for
+       the error in ``w_0`` of the next run.

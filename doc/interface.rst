@@ -6,6 +6,11 @@ of the lane partition ``ppg_lane``, fully enough to write a testbench and a
 reference model from it. Where two requests can meet on one register or
 resource, the outcome is given, or it is stated that the order is free.
 
+Release 1.2 adds bit error insertion, made as a functional ECO (ECO1) on the
+released design. Every item that ECO1 adds or changes is marked ECO1
+(release 1.2). Without those items the text describes release 1.1, which the
+frozen design still builds.
+
 Top-level ports
 ---------------
 
@@ -105,6 +110,7 @@ Top-level ports
 
 The AXI4-Lite slave has no ``AxPROT`` and no ``AxCACHE`` inputs; the fabric's
 values are not used. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
+ECO1 (release 1.2) adds no top-level port.
 
 Lane ports
 ----------
@@ -154,6 +160,19 @@ parameter override.
      - 1
      - ``tx_wclk``
      - acknowledge toggle
+   * - ``cfg_error``
+     - in
+     - 1
+     - ``clk_axi``
+     - ECO1 (release 1.2). Error request toggle, driven by the register
+       file's ``ERROR`` request bit
+   * - ``cfg_error_ack``
+     - out
+     - 1
+     - ``tx_wclk``
+     - ECO1 (release 1.2). Error acknowledge toggle. It toggles once for each
+       inserted error, 8 ``tx_wclk`` cycles before the output register holds
+       the codes of the word that carries it
    * - ``sts_ready``
      - out
      - 1
@@ -258,6 +277,10 @@ to its synchronized ``cfg_update``. Only then does it raise ``sts_ready``. The
 register file treats a lane whose synchronized ``sts_ready`` is low as not
 ready, so the lane's active configuration never depends on how many updates
 were made before a reset.
+
+ECO1 (release 1.2). While a lane's ``tx_wclk`` side is in reset, and at its
+release, the lane holds ``cfg_error_ack`` equal to its synchronized
+``cfg_error`` and inserts no error.
 
 Register map
 ------------
@@ -389,7 +412,20 @@ Lane K's registers are at ``0x100 + 0x40*K``.
      - RO
      -
      - [0] update pending, [1] not ready, [2] waiting for run, [3] slip,
-       [6:4] start distance
+       [6:4] start distance, [7] error pending (ECO1, release 1.2)
+   * - ``+0x18``
+     - ``ERROR``
+     - RW
+     - 0
+     - ECO1 (release 1.2). [0] error request bit; writing its complement
+       requests one error
+
+ECO1 (release 1.2). ``ERROR`` bit 0 reads back as last written. After an
+``rst_axi_n`` that dropped the response of an ``ERROR`` write, software reads
+it to learn whether the write took effect. Error pending is set while the
+request bit differs from the lane's acknowledge synchronized into
+``clk_axi``. In release 1.1 offset ``+0x18`` is not decoded, so an access to it
+gets SLVERR, and ``LANE_STATUS`` bit 7 reads as zero.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -428,8 +464,16 @@ A write that meets any condition in its row gets SLVERR and changes nothing.
        source is PRBS, the lane's seed (``SEED0`` for lane 0, ``SEEDK``
        otherwise) is zero in the low N bits, or, for lanes 1 to 3, seeds are
        not valid
+   * - ``ERROR`` (a write that changes the bit), ECO1 (release 1.2)
+     - lane K not ready or lane K's error pending
 
 A write of ``UPDATE`` with the bit unchanged is accepted and does nothing.
+
+ECO1 (release 1.2). A write of ``ERROR`` with the bit unchanged is also
+accepted and does nothing. ``ERROR`` is accepted while a run is armed or
+active, while a jump is busy and while lane K's update is pending, and error
+pending refuses no write of another register. An error request and an update
+are separate handshakes, and neither refuses the other.
 
 Any accepted write of ``POLY``, ``SEED0`` or ``OFFSET1`` to ``OFFSET3``
 clears seeds valid, so seeds computed for another polynomial, start state or
@@ -475,6 +519,48 @@ Outcomes where requests meet
   broadcast with ``run`` high; after them the broadcast words carry ``run``
   low, and every lane emits the idle code from the first such word on. A stop
   in the same cycle as a trigger wins.
+
+The entries below are ECO1 (release 1.2). Word i is defined under "Bit error
+insertion".
+
+* Error request against an update. The error acts on the word it reaches,
+  with whatever configuration that word runs with. An update whose settings
+  act at the next word marked first neither moves the error nor drops it.
+* Error request against the word marked first. The error can fall in
+  ``w_0``. The PRBS state, the precoder carry and the rotator and FIR history
+  restart at first as in any run, and ``w_0`` then carries the inverted bit
+  like any other word. An error in the last words of a run does not reach the
+  next run, because the same restart ends its effect on precoding and the
+  FIR.
+* Error request against a stop. The words that a stop lets through with
+  ``run`` high are run words and can carry the error. With ``w_L`` the last
+  run word of the stopped run, a request with ``i + 1 <= L`` goes into word i
+  or i + 1, and one with ``i > L`` stays pending and goes into ``w_0`` of the
+  next run. With ``i = L`` it goes into ``w_L`` or into the next run's
+  ``w_0``, and either is allowed.
+* Error request against the one-word adjustment. With the adjustment in
+  effect, word i is one lower (a = 1). The idle word that turning the
+  adjustment on inserts carries no error. The word that turning it off drops
+  is the idle word just before the word marked first, so no error is lost
+  with it.
+* Error request against ``rst_core_n``. The reset clears every ``ERROR``
+  request bit and both sides of every lane. A request that it meets appears in the output
+  at most once, before the reset acts, or not at all. Error pending is clear
+  and ``ERROR`` reads 0 after the release. An ``ERROR`` write that the reset
+  interrupts ends like any other access (see "Clocks and resets").
+* Error request against ``rst_axi_n`` alone. The request bit is kept, and a
+  pending error is inserted as if there had been no reset. An ``ERROR`` write
+  that the reset interrupts gets no response, and it either took effect or
+  did not. Software reads ``ERROR`` bit 0 after the release: if it holds the
+  value written, the write took effect and its error is counted.
+* Error request against ``rst_wclkK_n``. The request bit is kept. Lane K
+  holds its acknowledge equal to its synchronized request through the reset
+  (see "Clocks and resets"), so a request that the reset meets appears in the
+  output at most once, before the reset acts, or not at all, and error
+  pending clears in both cases. It is never inserted twice. Writes that change the
+  ``ERROR`` bit are refused until lane K is ready again. A request written
+  after that, while a run goes on, stays pending until lane K reads a word
+  marked first and goes into ``w_0`` of the next run.
 
 Pattern store and replay
 ------------------------
@@ -598,6 +684,71 @@ the lane's output by one word from the next word marked first on. It does not
 restart the buffer, so the buffer is not sampled again. When the adjustment
 turns on, one idle word goes out between the first word and the word before
 it. When it turns off, the word just before the first word is dropped.
+
+Bit error insertion
+-------------------
+
+ECO1 (release 1.2). Each accepted write that inverts lane K's ``ERROR`` bit 0
+requests one bit error in lane K's pattern, so that the chip's error detector
+can be checked against a known count. The lane inverts bit ``b[0]`` of one
+word, the MSB of symbol 0 and the first bit in time. The bit is inverted at
+the source select, for every source (PRBS, pattern store and constant), and
+so before Gray coding, precoding and inversion. For the constant source this
+inverts the MSB of symbol 0's bit pair ``p``. The PRBS state is not changed,
+and the next word continues the sequence as if there had been no error.
+
+Every request is inserted exactly once. A request is never inserted twice
+and never lost, except where a reset meets it (see "Outcomes where
+requests meet"). With precoding, the changed level also changes the precoded
+level of every later symbol up to the next word marked first, and the FIR
+spreads each changed symbol over its taps. One error can therefore change
+many DAC codes, and the number of codes that differ is no measure of the
+error count.
+
+Which word carries the error is defined at the ports. Edges are counted in
+``clk_core`` cycles, and every ``clk_axi`` edge is also a ``clk_core`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Definition
+   * - E
+     - the edge at which ``axi_bvalid`` rises for the ``ERROR`` write, which
+       is the edge at which the request bit changes
+   * - M
+     - the edge at which ``marker_out`` rises for the run's ``w_0``, which is
+       the edge at which the broadcast registers take ``w_0``
+   * - d
+     - lane K's start distance, ``LANE_STATUS`` bits [6:4]
+   * - a
+     - 1 when the one-word adjustment is in effect for the run, otherwise 0
+
+With ``i = E - M - d - 2 - a``, the request takes effect from word i or from
+word i + 1 of the run, and either may occur. Which one depends on where lane
+K's ``tx_wclk`` edges fall against edge E and on the delay of the crossing,
+so simulations of one test on the RTL and on a netlist can differ. The error
+goes into the first word from there on that lane K sends as a run word, which
+is a word whose run bit is high at the output of lane K's elastic buffer.
+That bit is low for every word broadcast with ``run`` low, for the idle word
+that turning the adjustment on inserts and, after a reset of either side of
+the lane, for every word until the lane has read a word marked first. An
+error is therefore never spent on a word sent as the idle code. It follows
+that:
+
+* A request whose write response comes before the start command or the
+  trigger of a run, while lane K sends the idle code, goes into that run's
+  ``w_0`` exactly.
+* A request made while the run goes on goes into word i or word i + 1, where
+  a negative number stands for ``w_0``.
+* A request that reaches only idle words stays pending and goes into ``w_0``
+  of the next run.
+
+A verifier computes the model's output with the error in word ``max(i, 0)``
+and with it in word ``max(i + 1, 0)``, and exactly one of the two must match
+the lane's output. When ``i + 1 <= 0`` the two are the same word. Note that a
+FIR in saturation can hide an error, so error tests use coefficients for
+which the affected codes do not saturate.
 
 Throughput
 ----------

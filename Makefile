@@ -7,8 +7,20 @@ GRADE ?=
 ifneq ($(filter-out 1g25,$(GRADE)),)
 $(error GRADE is empty or 1g25, not $(GRADE))
 endif
-SUFFIX := $(if $(GRADE),_$(GRADE))
-BUILD := build$(if $(GRADE),/$(GRADE))
+
+# FUNCTIONAL ECO
+# ECO=eco1 builds the ECO levels in build/eco1 from the released 1.1667 GHz databases in build, with the
+# patched copy of the RTL and tests (eco.mk).
+ECO ?=
+ifneq ($(filter-out eco1,$(ECO)),)
+$(error ECO is empty or eco1, not $(ECO))
+endif
+ifneq ($(and $(GRADE),$(ECO)),)
+$(error the ECO is made on the 1.1667 GHz grade only)
+endif
+
+SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
+BUILD := build$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
 GRADE_FILE := constraints/grades/$(or $(GRADE),1g1667).tcl
 
 # The window reports set the grade's setup uncertainty (ps) again, so that they do not rest on the
@@ -61,9 +73,23 @@ RTL_INCLUDES := rtl/common
 COMMON_SOURCES := $(sort $(wildcard rtl/common/*.v rtl/common/*.sv))
 RTL_HEADERS := $(sort $(wildcard rtl/common/*.vh))
 
-ppg_lane_SOURCES ?= $(sort $(wildcard rtl/lane/*.v rtl/lane/*.sv)) $(COMMON_SOURCES)
+LANE_RTL := $(sort $(wildcard rtl/lane/*.v rtl/lane/*.sv)) $(COMMON_SOURCES)
+TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/top/*.sv)) $(COMMON_SOURCES)
+
+# An ECO builds from its patched copy: the released files and those that the RTL patch adds.
+ifneq ($(ECO),)
+ECO_DIR := eco/$(ECO)
+ECO_SRC := $(BUILD)/src
+ECO_PATCHED := $(shell sed -n 's|^+++ b/||p' $(ECO_DIR)/rtl.patch)
+eco_copy = $(addprefix $(ECO_SRC)/,$(sort $(1) $(filter $(2),$(ECO_PATCHED))))
+LANE_RTL := $(call eco_copy,$(LANE_RTL),rtl/lane/% rtl/common/%)
+TOP_RTL := $(call eco_copy,$(TOP_RTL),rtl/top/% rtl/common/%)
+RTL_INCLUDES := $(ECO_SRC)/rtl/common
+endif
+
+ppg_lane_SOURCES ?= $(LANE_RTL)
 ppg_lane_SDC ?= constraints/ppg_lane$(SUFFIX).func.sdc
-ppg_lane_SHIFT_SDC ?= constraints/ppg_lane.shift.sdc
+ppg_lane_SHIFT_SDC ?= constraints/ppg_lane$(if $(ECO),_$(ECO)).shift.sdc
 ppg_lane_VIEWS_SDC ?= constraints/ppg_lane$(SUFFIX).views.sdc
 ppg_lane_CLOCKS := clk_core tx_wclk
 ppg_lane_MACRO_LEFS :=
@@ -74,9 +100,9 @@ ppg_lane_SIGNAL_LAYERS := M2-M6
 ppg_lane_CLOCK_LAYERS := M4-M6
 ppg_lane_PLACE_DENSITY := 0.70
 
-ppg_top_SOURCES ?= $(sort $(wildcard rtl/top/*.v rtl/top/*.sv)) $(COMMON_SOURCES)
+ppg_top_SOURCES ?= $(TOP_RTL)
 ppg_top_SDC ?= constraints/ppg_top$(SUFFIX).func.sdc
-ppg_top_SHIFT_SDC ?= constraints/ppg_top.shift.sdc
+ppg_top_SHIFT_SDC ?= constraints/ppg_top$(if $(ECO),_$(ECO)).shift.sdc
 ppg_top_VIEWS_SDC ?= constraints/ppg_top$(SUFFIX).views.sdc
 ppg_top_CLOCKS := clk_core tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3
 LANE_VIEWS := $(BUILD)/ppg_lane/views
@@ -146,6 +172,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
 	@cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/synth.v
 	@cat $(BUILD)/$(1)/reports/synth_units.txt
 
+ifeq ($(ECO),)
 $(BUILD)/$(1)/stamps/2_floorplan: $(BUILD)/$(1)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_rows.tcl \
 		$(wildcard flow/$(1)/outline.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl) $(call sdc_files,$(1)) $($(1)_MACRO_LEFS) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
@@ -214,6 +241,7 @@ $(BUILD)/$(1)/stamps/14_eco: $(BUILD)/$(1)/13_finish.odb $(FLOW_COMMON) flow/eco
 $(BUILD)/$(1)/14_eco.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
 		$(BUILD)/$(1)/stamps/14_eco
 	$$(call layout_stage,$(1),14_eco,13_finish.odb,eco,$$(call corner_env,$(1)))
+endif
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream.py $($(1)_MACRO_GDS)
 	$$(call stream,$(1))
@@ -227,11 +255,12 @@ $(BUILD)/$(1)/8_repair.def $(BUILD)/$(1)/8_repair.v: $(BUILD)/$(1)/8_repair.odb
 
 .PHONY: $(1) synth-$(1) place-$(1) route-$(1) equivalence-$(1) early-$(1) check-$(1) slack-$(1)
 $(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/reports/layout.png
-route-$(1): $(BUILD)/$(1)/12_detailed_route.odb
-
 slack-$(1): $(BUILD)/$(1)/final.gds
 	$(SIGNOFF_CMD) run signoff/$(1)$(SUFFIX).toml --only slack,electrical --out build/signoff/$(1)$(SUFFIX).slack
 synth-$(1): $(BUILD)/$(1)/1_synth.v
+
+ifeq ($(ECO),)
+route-$(1): $(BUILD)/$(1)/12_detailed_route.odb
 place-$(1): $(BUILD)/$(1)/7_scan_stitch.odb
 
 equivalence-$(1): $(BUILD)/$(1)/$$(EQUIVALENCE_STAGE).odb
@@ -244,6 +273,7 @@ check-$(1): $(BUILD)/$(1)/$$(EARLY_STAGE).odb
 	@$$(call layout_env,$(1)) STAGE_IN=$$< $(LAYOUT_CMD) scripts/check_floorplan.tcl \
 		> $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; status=$$$$?; \
 		grep -v '^read ' $(BUILD)/$(1)/logs/check_floorplan.log | tail -25; exit $$$$status
+endif
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -380,6 +410,7 @@ clean:
 # OWN CHECKS
 include checks.mk
 include handoff.mk
+include eco.mk
 
 # README PICTURES
 # doc/images/ppg_top.png (the routed top, with the lanes as blocks) and
@@ -392,13 +423,20 @@ readme-picture: $(BUILD)/ppg_top/reports/layout.png $(BUILD)/ppg_lane/reports/la
 
 # SIGN-OFF
 # Every level to GDS, then sign-off on the lane, then on the top (which needs
-# the lane's run), then the own checks. One whole sign-off at a time.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# the lane's run), then the own checks. One whole sign-off at a time. The
+# 1.1667 GHz grade then signs off its ECO levels the same way.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
+# ECO_SIGNOFF_FLAGS does so for the ECO levels.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
+SIGNOFF_ECOS := $(if $(GRADE)$(ECO),,eco1)
 signoff: ppg_lane ppg_top
 	status=0; \
 	$(SIGNOFF_CMD) run signoff/ppg_lane$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) run signoff/ppg_top$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	for eco in $(SIGNOFF_ECOS); do \
+		$(MAKE) ECO=$$eco signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; \
+	done; \
 	exit $$status
 .PHONY: signoff

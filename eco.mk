@@ -1,0 +1,72 @@
+# FUNCTIONAL ECO
+# make ECO=eco1 ppg_lane ppg_top builds the ECO levels in build/eco1. The released levels in build are
+# built first and stay as they are: each ECO level starts from its released final database (the lane) or
+# final DEF (the top), and adds the cones that differ between the released netlist and the patched
+# copy's synthesis.
+ifneq ($(ECO),)
+RELEASED := build
+
+# PATCHED COPY
+ECO_COPIED := rtl tb model tests/lane
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+
+$(ECO_SRC)/stamps/copy: $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f)) FORCE
+	$(call stamp,$(ECO_COPIED))
+$(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
+	@echo "$(ECO): patched copy"
+	@rm -rf $(addprefix $(ECO_SRC)/,rtl tb model tests)
+	@mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl tb model $(ECO_SRC)/
+	@cp -r tests/lane $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+$(sort $(LANE_RTL) $(TOP_RTL)): $(ECO_SRC)/applied ;
+
+# RELEASED LEVELS
+RELEASED_FILES := $(addprefix $(RELEASED)/ppg_lane/,final.odb final.v) $(addprefix $(RELEASED)/ppg_top/,final.def final.v)
+released:
+	@$(MAKE) --no-print-directory ECO= ppg_lane ppg_top
+$(RELEASED_FILES): released ;
+.PHONY: released
+
+# STAGES
+# 2_start reads the released level, 3_patch adds the changed cones with their places, pins, clocks and
+# scan, and 4_route routes what the patch changed, repairs with new and resized cells only, and fills.
+ECO_START_ppg_lane := $(RELEASED)/ppg_lane/final.odb
+ECO_START_ppg_top := $(RELEASED)/ppg_top/final.def
+ECO_PINS_ppg_lane := $(ECO_DIR)/ppg_lane.pins.tcl
+ECO_PINS_ppg_top :=
+
+define eco_rules
+$(BUILD)/$(1)/stamps/2_start: $(ECO_START_$(1)) $(RELEASED)/$(1)/final.v flow/eco_start.tcl $($(1)_MACRO_LEFS) FORCE
+	$$(call stamp,)
+$(BUILD)/$(1)/2_start.odb: $(BUILD)/$(1)/stamps/2_start
+	$$(call layout_stage,$(1),2_start,1_synth.v,eco_start,START_IN=$(ECO_START_$(1)))
+
+$(BUILD)/$(1)/stamps/patch: $(RELEASED)/$(1)/final.v $(BUILD)/$(1)/1_synth.v flow/eco_patch.py $($(1)_MACRO_LIBS) FORCE
+	$$(call stamp,$(SYNTH_LIBS))
+$(BUILD)/$(1)/patch.tcl: $(BUILD)/$(1)/stamps/patch
+	@echo "$(1): patch"
+	@python3 flow/eco_patch.py $(RELEASED)/$(1)/final.v $(BUILD)/$(1)/1_synth.v $(1) $$@ "scan_out*" \
+		$(SYNTH_LIBS) $($(1)_MACRO_LIBS) > $(BUILD)/$(1)/logs/patch.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/patch.log; exit 1; }
+	@head -1 $(BUILD)/$(1)/logs/patch.log
+
+$(BUILD)/$(1)/stamps/3_patch: $(BUILD)/$(1)/2_start.odb $(BUILD)/$(1)/patch.tcl $(FLOW_COMMON) flow/functional_eco.tcl \
+		$(ECO_PINS_$(1)) $(call sdc_files,$(1)) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/3_patch.odb $(BUILD)/$(1)/3_patch.nets $(BUILD)/$(1)/3_patch.cells &: $(BUILD)/$(1)/stamps/3_patch
+	$$(call layout_stage,$(1),3_patch,2_start.odb,functional_eco,ECO=$(ECO) ECO_PATCH=$(BUILD)/$(1)/patch.tcl \
+		ECO_PINS=$(ECO_PINS_$(1)))
+
+$(BUILD)/$(1)/stamps/4_route: $(BUILD)/$(1)/3_patch.odb $(BUILD)/$(1)/3_patch.nets $(BUILD)/$(1)/3_patch.cells $(FLOW_COMMON) flow/eco_route.tcl \
+		$(call sdc_files,$(1)) $($(1)_FAST_MACRO_LIBS) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/4_route.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: \
+		$(BUILD)/$(1)/stamps/4_route
+	$$(call layout_stage,$(1),4_route,3_patch.odb,eco_route,$$(call corner_env,$(1)) ECO_NETS=$(BUILD)/$(1)/3_patch.nets \
+		ECO_CELLS=$(BUILD)/$(1)/3_patch.cells)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+endif

@@ -1,0 +1,133 @@
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Wires of a net are taken up whenever one of its pins came, went or moved
+proc route_again {names} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/$::env(STAGE).drc.rpt -verbose 1
+  return $count
+}
+
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+# Nets of the cells that are new, moved or resized since the given states
+proc changed_nets {before} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# PATCHED NETS
+set touched [split [string trim [read [open $::env(ECO_NETS)]]] "\n"]
+puts "ECO: [route_again $touched] nets routed again after the patch"
+
+set parasitics_ready 1
+extract_parasitics -ext_model_file $rules -for_timing
+puts "after the patch:"
+report_worst_slack -max
+report_worst_slack -min
+write_db [file rootname $::env(STAGE_OUT)]_patched.odb
+
+# REPAIRS
+# Only the patch's cells may change size, and new buffers may come: released
+# cells keep their masters and places, so the frozen placement holds.
+set patch_cells [split [string trim [read [open $::env(ECO_CELLS)]]] "\n"]
+set patch_cell [dict create]
+foreach name $patch_cells {
+  dict set patch_cell $name 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cell [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set before [cell_states]
+global_route -start_incremental
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+if {[string trim $electrical] ne ""} {
+  puts $electrical
+  repair_design
+}
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {size buffer} -skip_last_gasp
+repair_timing -hold -hold_margin 0
+
+# Released cells may then take another threshold voltage of the same
+# footprint, which keeps their places and wires.
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_cell [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {vt_swap} -match_cell_footprint -skip_last_gasp
+global_route -end_incremental
+
+set repaired [changed_nets $before]
+if {[llength $repaired] > 0} {
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set repaired [changed_nets $before]
+  puts "ECO: [route_again $repaired] nets routed again after the repairs"
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by the repairs"
+
+# FILL AND FILES
+filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement
+check_antennas -report_file $::env(REPORTS)/$::env(STAGE).antenna.txt
+drt::check_drc -output_file $::env(REPORTS)/$::env(STAGE).drc.rpt
+
+set results $::env(RESULTS)
+write_db $::env(STAGE_OUT)
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $results/final.v
+extract_parasitics -ext_model_file $rules
+write_spef $results/final.spef
+extract_parasitics -ext_model_file $rules -for_timing
+source $::env(FLOW_DIR)/report.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators

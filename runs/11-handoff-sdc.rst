@@ -9,15 +9,17 @@ routed level and check it in a clean session against sign-off's figures
 (integration notes, "Hand-off constraints"). The flow, the layouts and the
 project's SDC did not change.
 
-The trial ran on the closing run's build (release 1.0, commit 50e7e41),
-read from ``/var/cache/ppg-release`` and written to
-``/var/cache/ppg-handoff``, with the four SDC of commit 50e7e41 (copied to
-``/var/cache/ppg-handoff/constraints`` and named by ``ppg_lane_SDC`` and the
-like) and 4 threads a session::
+The trial ran on a copy of the closing run's build (release 1.0, commit
+50e7e41), kept outside the checkout. It wrote into a second folder outside the
+checkout, with the four SDC of commit 50e7e41 (copied there and named by
+``ppg_lane_SDC`` and the like) and 4 threads a session::
 
-    make -f Makefile -f handoff.mk -o ... BUILD=/var/cache/ppg-release \
-        HANDOFF=/var/cache/ppg-handoff/handoff HANDOFF_LOGS=/var/cache/ppg-handoff/logs \
-        SIGNOFF_DIR=/var/cache/ppg-release/signoff THREADS=4 check-handoff-sdc
+    make -f Makefile -f handoff.mk -o ... BUILD=RELEASE_BUILD \
+        HANDOFF=TRIAL/handoff HANDOFF_LOGS=TRIAL/logs \
+        SIGNOFF_DIR=RELEASE_BUILD/signoff THREADS=4 check-handoff-sdc
+
+``RELEASE_BUILD`` stands for the copy of the release build and ``TRIAL`` for
+the trial's own folder.
 
 ``-o`` named the final databases, SPEF, netlists and views, so that make
 took them as they were and wrote nothing into the release's folders. The

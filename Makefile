@@ -346,7 +346,7 @@ window-%:
 # each lane's window report and the south-edge pin order of the top, which
 # are kept in handoff/ too
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RECORDS := handoff$(if $(GRADE),/$(GRADE))
+HANDOFF_RECORDS := handoff$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
 HANDOFF_CORNERS := slow typical fast
 handoff_inputs = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef) $(BUILD)/$(1)/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$(1)/views/$(1)_$(corner),.lib .spef))

@@ -69,4 +69,24 @@ $(BUILD)/$(1)/4_route.odb $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUIL
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# PICTURE
+# Each ECO level with the cells that its released layout does not hold in red
+$(BUILD)/%/reports/eco_cells.png: $(BUILD)/%/final.def flow/eco_picture.py
+	@mkdir -p $(@D)
+	$(STREAM_CMD) -rd def_file=$< -rd start_def=$(ECO_START_DEF_$*) \
+		-rd lefs="$(CELL_LEFS) $($*_MACRO_LEFS)" -rd image=$@ -r flow/eco_picture.py
+ECO_START_DEF_ppg_lane := $(RELEASED)/ppg_lane/final.def
+ECO_START_DEF_ppg_top := $(RELEASED)/ppg_top/final.def
+
+# PATHS THROUGH THE NEW LOGIC
+# The worst setup and hold path through the ECO's cells at SS and FF, timed
+# flat across the levels as the own flat timing check times them
+ECO_CELL_PATTERNS := $(ECO)_* u_error.* u_regs.error_request* u_regs.u_error_ack_sync.*
+$(CHECKS)/eco/paths_%.txt: $(CHECK_CELLS) FORCE
+	@mkdir -p $(@D)
+	@$(call check_layout,scripts/eco_paths.tcl,$(call timing_settings,ppg_top.func.$*) ECO_CELLS="$(ECO_CELL_PATTERNS)",$@)
+	@head -1 $@
+eco-paths: $(CHECKS)/eco/paths_slow.txt $(CHECKS)/eco/paths_fast.txt
+.PHONY: eco-paths
 endif

@@ -73,6 +73,20 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# Buffers go only on the nets that the patch changed. Electrical repair
+# elsewhere would buffer released nets over the lanes that break no limit.
+set patch_net [dict create]
+foreach name $touched {
+  dict set patch_net $name 1
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $patch_net [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
 set before [cell_states]
 global_route -start_incremental
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -82,6 +96,10 @@ if {[string trim $electrical] ne ""} {
 }
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {size buffer} -skip_last_gasp
 repair_timing -hold -hold_margin 0
+
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 # Released cells may then take another threshold voltage of the same
 # footprint, which keeps their places and wires.

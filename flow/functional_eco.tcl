@@ -247,7 +247,7 @@ while {[llength $left_nets] > 0} {
 }
 
 # FIRST PLACES
-# A new cell starts at the mean place of the released cells on its nets.
+# A new cell starts at the mean place of the released pins on its nets.
 # Nets of more than 16 pins, which spread over the level, count only for a
 # cell that has no other. Cells that see only new cells follow in later
 # rounds.
@@ -282,9 +282,9 @@ for {set round 0} {$round < 4} {incr round} {
           continue
         }
         if {[dict exists $released $other_name] || [dict exists $placed $other_name]} {
-          lassign [$other_inst getLocation] x y
-          lappend xs $x
-          lappend ys $y
+          set box [$other getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
       }
       foreach bterm [$net getBTerms] {
@@ -312,9 +312,11 @@ dict for {name inst} $new_cells {
 }
 
 # CLOCK AND SCAN OF NEW REGISTERS
-# A new register takes the clock leaf of the nearest flop on the same tree as
-# the released register that shares its clock in the patched netlist, and is
-# put into that flop's chain right after it.
+# A new register takes the leaf of the nearest leaf buffer on the tree that
+# clocks the released register sharing its clock in the patched netlist, and
+# is put into the chain right after the nearest flop on that leaf. The leaf
+# of the nearest flop could come from a buffer far away, which left a
+# synchronizer flop 80 ps late on its clock.
 proc through_buffers {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -351,46 +353,64 @@ foreach name $new_registers {
   set inst [dict get $new_cells $name]
   set peer [$block findInst [dict get $eco_clock_peer $name]]
   set tree [through_buffers [[$peer findITerm CLK] getNet]]
-  set candidates {}
+  set leaves [dict create]
   foreach flop $flops {
-    if {$flop ne $inst && [through_buffers [[$flop findITerm CLK] getNet]] eq $tree} {
-      lappend candidates [list [distance $flop $inst] $flop]
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$flop ne $inst && [through_buffers $leaf] eq $tree} {
+      dict lappend leaves [$leaf getName] $flop
+    }
+  }
+  set by_distance {}
+  dict for {leaf_name members} $leaves {
+    set driver [[$block findNet $leaf_name] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend by_distance [list [distance [$driver getInst] $inst] $leaf_name [$driver getInst]]
     }
   }
   set stitched 0
-  foreach entry [lsort -integer -index 0 $candidates] {
-    set flop [lindex $entry 1]
-    set chain_net [[$flop findITerm QN] getNet]
-    set next {}
-    foreach iterm [$chain_net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend next $iterm
+  foreach leaf_entry [lsort -integer -index 0 $by_distance] {
+    lassign $leaf_entry gap leaf_name leaf_driver
+    set candidates {}
+    foreach flop [dict get $leaves $leaf_name] {
+      lappend candidates [list [distance $flop $inst] $flop]
+    }
+    foreach entry [lsort -integer -index 0 $candidates] {
+      set flop [lindex $entry 1]
+      set chain_net [[$flop findITerm QN] getNet]
+      set next {}
+      foreach iterm [$chain_net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend next $iterm
+        }
       }
+      if {[llength $next] != 1} {
+        continue
+      }
+      set next_si [lindex $next 0]
+      set next_flop [$next_si getInst]
+      if {![string match SDF* [[$next_flop getMaster] getName]]
+          || [[$next_flop findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+        continue
+      }
+      set leaf [[$flop findITerm CLK] getNet]
+      [$inst findITerm CLK] connect $leaf
+      [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
+      set own_net [[$inst findITerm QN] getNet]
+      if {$own_net eq "NULL"} {
+        set own_net [odb::dbNet_create $block "${prefix}_scan_[$inst getName]"]
+        [$inst findITerm QN] connect $own_net
+      }
+      $next_si disconnect
+      $next_si connect $own_net
+      [$inst findITerm SI] connect $chain_net
+      lappend flops $inst
+      lappend chains_changed "[$inst getName] after [$flop getName], before [$next_flop getName], clock [$leaf getName]"
+      set stitched 1
+      break
     }
-    if {[llength $next] != 1} {
-      continue
+    if {$stitched} {
+      break
     }
-    set next_si [lindex $next 0]
-    set next_flop [$next_si getInst]
-    if {![string match SDF* [[$next_flop getMaster] getName]]
-        || [[$next_flop findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
-      continue
-    }
-    set leaf [[$flop findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $leaf
-    [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
-    set own_net [[$inst findITerm QN] getNet]
-    if {$own_net eq "NULL"} {
-      set own_net [odb::dbNet_create $block "${prefix}_scan_[$inst getName]"]
-      [$inst findITerm QN] connect $own_net
-    }
-    $next_si disconnect
-    $next_si connect $own_net
-    [$inst findITerm SI] connect $chain_net
-    lappend flops $inst
-    lappend chains_changed "[$inst getName] after [$flop getName], before [$next_flop getName], clock [$leaf getName]"
-    set stitched 1
-    break
   }
   if {!$stitched} {
     error "no chain place for $name"

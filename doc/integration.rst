@@ -339,6 +339,16 @@ Notes on the views:
 * The delivered SDC are written from the routed levels with every port
   budget resolved, as described below. The project's own SDC in
   ``constraints/`` are not delivered.
+* The lane's Liberty views are written from the router's own extraction,
+  while the delivered SPEF and sign-off use the kit's rules with the via
+  resistances. The lane's arcs can therefore differ from sign-off's lane
+  figures by up to 0.65 ps (release 1.0). The views stay as they are because
+  the released top was synthesized, placed and signed off against them, so
+  views from another extraction would change the released top's inputs and
+  its rebuild. The ECO levels keep the same method for the same reason: the
+  ECO top is timed against the ECO lane's views written the same way. The
+  delivered SPEF and SDC of each level pass the clean-session check of
+  "Hand-off constraints" against sign-off's own figures.
 
 Speed grade 1.25 GHz
 ~~~~~~~~~~~~~~~~~~~~

@@ -708,3 +708,86 @@ Verification
 
 The findings of the design review and the test that covers each are listed
 in *Bintulu-PPG design review*.
+
+ECO1: bit error insertion
+-------------------------
+
+Release 1.2 adds a per-lane command that inverts one bit of the pattern
+(*Bintulu-PPG interface*, "Bit error insertion"). The design is frozen, so
+the change is made as a functional ECO on the released 1.1667 GHz layouts.
+The 1.25 GHz grade is not changed and stays at release 1.1.
+
+What stays frozen, and why:
+
+* ``rtl/``, ``tb/``, ``model/``, ``tests/lane/``, the flow scripts and the
+  constraints of release 1.1 are unchanged, so ``make`` still rebuilds the
+  released layouts, which keep their ``record`` figures.
+* The released lane database and the released top DEF are the start of each
+  ECO level. Sign-off's ``frozen`` check holds the outline, the place of every
+  start cell and the pins to them, and at the top also the ports and their
+  order on the die edge, so chip integration can take the ECO top in the
+  released floorplan.
+
+Method, per level:
+
+* ``eco/eco1/`` holds the RTL patch and the test patch. ``make ECO=eco1``
+  copies ``rtl/``, ``tb/``, ``model/`` and ``tests/lane/`` into
+  ``build/eco1/src`` and applies both.
+* The patched level is synthesized with the released settings. That netlist
+  is the ECO level's ``files.synth``.
+* ``flow/eco_patch.py`` compares the released final netlist with the patched
+  one. Register inputs and outputs are matched by name. A cone differs where
+  random simulation of both netlists tells them apart, or, for a cone that
+  reads new logic, where a SAT miter of the two cones is satisfiable. Only the
+  gates of the differing cones are copied, and every internal net whose
+  function a released net already has (confirmed by SAT) is taken from the
+  released design. Where the new cone is the released one XOR a net of the
+  patch, the released cone stays and one XOR follows it.
+* ``flow/functional_eco.tcl`` adds the cells to the released database, moves
+  the changed register inputs to their new cones and removes gates left with
+  no load. New cells start at the mean place of their nets. A new register
+  goes to the nearest leaf buffer of its clock tree, takes that leaf and is
+  stitched into the scan chain right after a flop on the same leaf. New ports
+  get port buffers as the released ones have. Released cells are locked while
+  the new ones are legalized.
+* ``flow/eco_route.tcl`` routes the nets whose pins changed, then repairs with
+  new buffers and sizes of the new cells, and lets released cells change only
+  their threshold voltage within the same footprint. Fill and the final files
+  follow.
+* The top cannot take the new lane master into its routed database, whose
+  lane master has no pin for ``cfg_error`` or ``cfg_error_ack``. The top ECO
+  therefore starts from the released top's final DEF, read in a fresh session
+  with the ECO lane's abstract, so the four lanes keep their places and the
+  new pins start unconnected. The patched top is synthesized against the ECO
+  lane's timing views.
+
+New pins. Each goes on the lane's north edge, on its counterpart's layer,
+halfway between the counterpart and the next pin of that layer to the east.
+No released pin moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Beside
+     - Layer
+     - x (um)
+   * - ``cfg_error``
+     - ``cfg_update`` (109.053)
+     - M3
+     - 109.485
+   * - ``cfg_error_ack``
+     - ``cfg_ack`` (111.228)
+     - M5
+     - 111.660
+
+New flops. Each is a scan flop in the chain of its own clock tree:
+
+* Lane: the two-flop synchronizer of ``cfg_error`` and the acknowledge
+  ``error_ack_q``, on ``tx_wclk``, which lengthen lane chains 1 to 3 by three
+  flops in all.
+* Top: the four ``error_request`` bits and the four two-flop acknowledge
+  synchronizers, on ``clk_axi``, in the top's chains.
+
+The cells added, moved and removed, and the nets routed again, are in the
+run record "ECO1" with the sign-off run that measured them.

@@ -33,6 +33,11 @@ step function-ppg_top signoff run signoff/ppg_top.toml --only lock,design,bench,
 step function-ppg_lane_1g25 signoff run signoff/ppg_lane_1g25.toml --only lock,design,bench --out build/signoff/ci-function-ppg_lane_1g25
 step function-ppg_top_1g25 signoff run signoff/ppg_top_1g25.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top_1g25
 
+# SIGN-OFF: THE ECO1 CONFIGURATIONS, AND THE TOP'S BENCH ON THE PATCHED COPY
+step patched-copy make ECO=eco1 build/eco1/src/applied
+step function-ppg_lane_eco1 signoff run signoff/ppg_lane_eco1.toml --only lock,design --out build/signoff/ci-function-ppg_lane_eco1
+step function-ppg_top_eco1 signoff run signoff/ppg_top_eco1.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top_eco1
+
 # FLOW THROUGH PLACEMENT AND ITS CHECKS
 step place-ppg_lane make place-ppg_lane
 step floorplan-ppg_lane make check-ppg_lane EARLY_STAGE=7_scan_stitch

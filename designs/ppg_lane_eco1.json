@@ -66,7 +66,7 @@
       "build/eco1/src/rtl/common"
     ],
     "data": [],
-    "seconds": 60,
+    "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
@@ -80,14 +80,7 @@
       "+test=reset_axi",
       "+test=reset_wclk",
       "+test=phase",
-      "+test=error_sources",
-      "+test=error_idle",
-      "+test=error_refused",
-      "+test=error_update",
-      "+test=error_release",
-      "+test=error_resets",
-      "+test=error_axi_reset",
-      "+test=error_lane_reset"
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -380,7 +380,7 @@ plan now carries a fix for each.
      - medium
      - ``ERROR`` bit 0 is a request bit that reads back, like ``UPDATE``'s, so
        software reads it after the reset to learn whether the write acted.
-     - Fixed in the plan. Bench run ``error_axi_reset`` asserts ``rst_axi_n``
+     - Fixed in the plan. Part ``error_axi_reset`` of bench run ``errors`` asserts ``rst_axi_n``
        in the middle of an ``ERROR`` write, reads the bit back and checks the
        error count.
    * - E4
@@ -397,7 +397,7 @@ plan now carries a fix for each.
        trigger hits ``w_0`` exactly, and one in mid-run hits word i or i+1,
        either being allowed. The bench compares the output with the model's
        for both and requires exactly one to match.
-     - Fixed in the plan. Bench runs ``error_sources`` and ``error_idle``, on
+     - Fixed in the plan. Parts ``error_sources`` and ``error_idle`` of bench run ``errors``, on
        the RTL and on the ECO netlists.
    * - E5
      - ``rst_wclk1_n`` pulses in mid-run. The broadcast keeps ``run`` high,
@@ -409,6 +409,6 @@ plan now carries a fix for each.
      - The error goes into the first word whose run bit is high at the output
        of the lane's elastic buffer. That bit stays low after the lane's reset
        until the lane has read a word marked ``first``.
-     - Fixed in the plan. Bench run ``error_lane_reset`` resets one lane in
+     - Fixed in the plan. Part ``error_lane_reset`` of bench run ``errors`` resets one lane in
        mid-run, writes ``ERROR``, checks that pending stays set, and looks for
        the error in ``w_0`` of the next run.

@@ -74,8 +74,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Buffers go only on the nets that the patch changed. Electrical repair
-# elsewhere would buffer released nets over the lanes that break no limit.
+# Electrical repair buffers only the nets that the patch changed. Elsewhere
+# it would buffer released nets over the lanes that break no limit.
 set patch_net [dict create]
 foreach name $touched {
   dict set patch_net $name 1
@@ -94,12 +94,15 @@ if {[string trim $electrical] ne ""} {
   puts $electrical
   repair_design
 }
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {size buffer} -skip_last_gasp
-repair_timing -hold -hold_margin 0
-
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
+
+# Timing repair may buffer any net. Hold aims 2 ps past zero, since a scan
+# path between released flops missed hold by 0.2 fs at sign-off once the
+# new leaf buffers had loaded their branches.
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {size buffer} -skip_last_gasp
+repair_timing -hold -hold_margin 2
 
 # Released cells may then take another threshold voltage of the same
 # footprint, which keeps their places and wires.

@@ -73,6 +73,21 @@ if {[info exists ::env(ECO_PINS)] && $::env(ECO_PINS) ne ""} {
   }
 }
 
+# Names in the database keep the bus brackets of a register's name escaped,
+# as the released cells have them, so that the SPEF and the netlist that
+# are written from it name the same objects.
+proc db_name {name} {
+  return [string map {\[ \\[ \] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  return $inst
+}
+
 # NETS OF THE PATCH
 # A net of the patched netlist is a released net where the patch found one
 # with the same function, a port's net, or a new net.
@@ -98,14 +113,14 @@ proc patch_net {name} {
         set net [[$block findBTerm [lindex $leaf 1]] getNet]
       }
       register {
-        set inst [$block findInst [lindex $leaf 1]]
+        set inst [find_inst [lindex $leaf 1]]
         if {$inst eq "NULL"} {
           error "released register [lindex $leaf 1] is missing"
         }
         set iterm [$inst findITerm [lindex $leaf 2]]
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-          set net [odb::dbNet_create $block "${prefix}_[lindex $leaf 1]_[lindex $leaf 2]"]
+          set net [odb::dbNet_create $block [db_name "${prefix}_[lindex $leaf 1]_[lindex $leaf 2]"]]
           $iterm connect $net
         }
       }
@@ -114,7 +129,7 @@ proc patch_net {name} {
       }
     }
   } else {
-    set net [odb::dbNet_create $block "${prefix}_$name"]
+    set net [odb::dbNet_create $block [db_name "${prefix}_$name"]]
   }
   dict set patch_nets $name $net
   return $net
@@ -128,10 +143,10 @@ set new_registers {}
 foreach {name master} $eco_cells {
   if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $master -> edge size flavour]} {
     set master "SDF${edge}x${size}_ASAP7_75t_$flavour"
-    set cell_name $name
+    set cell_name [db_name $name]
     lappend new_registers $name
   } else {
-    set cell_name "${prefix}_$name"
+    set cell_name [db_name "${prefix}_$name"]
   }
   if {[$block findInst $cell_name] ne "NULL"} {
     error "cell $cell_name is already in the released design"
@@ -186,7 +201,7 @@ foreach {point net} $eco_changed {
   if {[dict exists $new_cells $name]} {
     continue
   }
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[find_inst $name] findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect [patch_net $net]
@@ -313,10 +328,11 @@ dict for {name inst} $new_cells {
 
 # CLOCK AND SCAN OF NEW REGISTERS
 # A new register takes the leaf of the nearest leaf buffer on the tree that
-# clocks the released register sharing its clock in the patched netlist, and
-# is put into the chain right after the nearest flop on that leaf. The leaf
-# of the nearest flop could come from a buffer far away, which left a
-# synchronizer flop 80 ps late on its clock.
+# clocks the released register sharing its clock in the patched netlist.
+# Where that buffer is more than 20 um away, a new leaf buffer of the same
+# cell is put beside the register, driven by the same branch, since a long
+# leaf wire left a synchronizer flop with a 167 ps clock slew. The register
+# then goes into the scan chain right after the nearest flop on its tree.
 proc through_buffers {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -348,69 +364,86 @@ foreach inst [$block getInsts] {
   }
 }
 
+set leaf_reach [expr {20 * $units}]
 set chains_changed {}
+set leaf_buffers 0
 foreach name $new_registers {
   set inst [dict get $new_cells $name]
-  set peer [$block findInst [dict get $eco_clock_peer $name]]
+  set peer [find_inst [dict get $eco_clock_peer $name]]
   set tree [through_buffers [[$peer findITerm CLK] getNet]]
-  set leaves [dict create]
+
+  # Clock leaf
+  set nearest ""
+  set tree_flops {}
   foreach flop $flops {
     set leaf [[$flop findITerm CLK] getNet]
-    if {$flop ne $inst && [through_buffers $leaf] eq $tree} {
-      dict lappend leaves [$leaf getName] $flop
+    if {$flop eq $inst || [through_buffers $leaf] ne $tree} {
+      continue
+    }
+    lappend tree_flops $flop
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set gap [distance [$driver getInst] $inst]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap $leaf [$driver getInst]]
     }
   }
-  set by_distance {}
-  dict for {leaf_name members} $leaves {
-    set driver [[$block findNet $leaf_name] getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend by_distance [list [distance [$driver getInst] $inst] $leaf_name [$driver getInst]]
-    }
+  if {$nearest eq ""} {
+    error "no clock leaf for $name"
+  }
+  lassign $nearest gap leaf leaf_driver
+  if {$gap > $leaf_reach} {
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "${prefix}_clock_leaf_$leaf_buffers"]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set leaf [odb::dbNet_create $block "${prefix}_clock_leaf_net_$leaf_buffers"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    dict set new_cells "clock_leaf_$leaf_buffers" $buffer
+    incr leaf_buffers
+  }
+  [$inst findITerm CLK] connect $leaf
+
+  # Scan chain
+  set candidates {}
+  foreach flop $tree_flops {
+    lappend candidates [list [distance $flop $inst] $flop]
   }
   set stitched 0
-  foreach leaf_entry [lsort -integer -index 0 $by_distance] {
-    lassign $leaf_entry gap leaf_name leaf_driver
-    set candidates {}
-    foreach flop [dict get $leaves $leaf_name] {
-      lappend candidates [list [distance $flop $inst] $flop]
+  foreach entry [lsort -integer -index 0 $candidates] {
+    set flop [lindex $entry 1]
+    set chain_net [[$flop findITerm QN] getNet]
+    set next {}
+    foreach iterm [$chain_net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend next $iterm
+      }
     }
-    foreach entry [lsort -integer -index 0 $candidates] {
-      set flop [lindex $entry 1]
-      set chain_net [[$flop findITerm QN] getNet]
-      set next {}
-      foreach iterm [$chain_net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          lappend next $iterm
-        }
-      }
-      if {[llength $next] != 1} {
-        continue
-      }
-      set next_si [lindex $next 0]
-      set next_flop [$next_si getInst]
-      if {![string match SDF* [[$next_flop getMaster] getName]]
-          || [[$next_flop findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
-        continue
-      }
-      set leaf [[$flop findITerm CLK] getNet]
-      [$inst findITerm CLK] connect $leaf
-      [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
-      set own_net [[$inst findITerm QN] getNet]
-      if {$own_net eq "NULL"} {
-        set own_net [odb::dbNet_create $block "${prefix}_scan_[$inst getName]"]
-        [$inst findITerm QN] connect $own_net
-      }
-      $next_si disconnect
-      $next_si connect $own_net
-      [$inst findITerm SI] connect $chain_net
-      lappend flops $inst
-      lappend chains_changed "[$inst getName] after [$flop getName], before [$next_flop getName], clock [$leaf getName]"
-      set stitched 1
-      break
+    if {[llength $next] != 1} {
+      continue
     }
-    if {$stitched} {
-      break
+    set next_si [lindex $next 0]
+    set next_flop [$next_si getInst]
+    if {![string match SDF* [[$next_flop getMaster] getName]]
+        || [through_buffers [[$next_flop findITerm CLK] getNet]] ne $tree} {
+      continue
     }
+    [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
+    set own_net [[$inst findITerm QN] getNet]
+    if {$own_net eq "NULL"} {
+      set own_net [odb::dbNet_create $block [db_name "${prefix}_scan_$name"]]
+      [$inst findITerm QN] connect $own_net
+    }
+    $next_si disconnect
+    $next_si connect $own_net
+    [$inst findITerm SI] connect $chain_net
+    lappend flops $inst
+    lappend chains_changed "[$inst getName] after [$flop getName], before [$next_flop getName], clock [$leaf getName]"
+    set stitched 1
+    break
   }
   if {!$stitched} {
     error "no chain place for $name"
@@ -511,6 +544,7 @@ puts $report "register inputs moved to new cones [llength $rewired]"
 foreach entry $rewired {
   puts $report "  $entry"
 }
+puts $report "clock leaf buffers added $leaf_buffers"
 puts $report "scan flops added to chains [llength $chains_changed]"
 foreach entry $chains_changed {
   puts $report "  $entry"

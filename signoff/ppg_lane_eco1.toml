@@ -125,7 +125,8 @@ reason = "cfg_error and cfg_error_ack are the ECO's new pins, on the north edge 
 
 # ECO SIZE
 # The patch adds 15 cells (10 gates, 3 flops and 2 port buffers) and changes the pins of 31 nets. The
-# goals allow as many again for repair buffers and rerouted neighbours, and no start cell may move.
+# goals allow twice as many cells, for repair buffers, and twice the 31 nets, for the neighbours that the
+# router moves. No start cell may move.
 [[goal]]
 figure = "cells_added"
 max = 30

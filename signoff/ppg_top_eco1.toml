@@ -114,11 +114,13 @@ except = [
 reason = "the 28 gates and buffers fed only the old cones of the AXI read data bits 0 and 7, the response error flags and the lanes' error inputs, which the patch replaced; their list is the patch stage's report"
 
 # ECO SIZE
-# The patch adds 113 cells (101 gates and 12 flops) and changes the pins of 281 nets. Repair of the new
-# cones' long wires and slews adds up to twice as many buffers, and no start cell may move.
+# The patch adds 114 cells (95 gates, 12 flops and 7 clock leaf buffers) and changes the pins of 283
+# nets, and the repair of its nets changes 188 more. Cells added may reach three times the patch, for
+# repair buffers. The router moves about as many neighbours as the nets it must route, as in the lane, so
+# nets rerouted may reach twice the 471 nets that patch and repairs change. No start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 340
+max = 342
 
 [[goal]]
 figure = "cells_moved"
@@ -126,4 +128,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 850
+max = 942

@@ -79,6 +79,12 @@ $(BUILD)/%/reports/eco_cells.png: $(BUILD)/%/final.def flow/eco_picture.py
 ECO_START_DEF_ppg_lane := $(RELEASED)/ppg_lane/final.def
 ECO_START_DEF_ppg_top := $(RELEASED)/ppg_top/final.def
 
+# runs/images/15-eco1-lane.png, the ECO lane's picture in its run record, is generated here and
+# committed with this rule
+eco-picture: $(BUILD)/ppg_lane/reports/eco_cells.png
+	cp $< runs/images/15-eco1-lane.png
+.PHONY: eco-picture
+
 # PATHS THROUGH THE NEW LOGIC
 # The worst setup and hold path through the ECO's cells at SS and FF, timed
 # flat across the levels as the own flat timing check times them

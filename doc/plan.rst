@@ -745,15 +745,16 @@ Method, per level:
   patch, the released cone stays and one XOR follows it.
 * ``flow/functional_eco.tcl`` adds the cells to the released database, moves
   the changed register inputs to their new cones and removes gates left with
-  no load. New cells start at the mean place of their nets. A new register
-  goes to the nearest leaf buffer of its clock tree, takes that leaf and is
-  stitched into the scan chain right after a flop on the same leaf. New ports
-  get port buffers as the released ones have. Released cells are locked while
-  the new ones are legalized.
+  no load. New cells start at the mean place of the released pins on their
+  nets. A new register takes the leaf of the nearest leaf buffer of its clock
+  tree, or a new leaf buffer beside it where the nearest is more than 20 um
+  away, and is stitched into the scan chain right after the nearest flop on
+  its tree. New ports get port buffers as the released ones have. Released
+  cells are locked while the new ones are legalized.
 * ``flow/eco_route.tcl`` routes the nets whose pins changed, then repairs with
   new buffers and sizes of the new cells, and lets released cells change only
-  their threshold voltage within the same footprint. Fill and the final files
-  follow.
+  their threshold voltage within the same footprint. Electrical repair acts
+  only on the nets that the patch changed. Fill and the final files follow.
 * The top cannot take the new lane master into its routed database, whose
   lane master has no pin for ``cfg_error`` or ``cfg_error_ack``. The top ECO
   therefore starts from the released top's final DEF, read in a fresh session
@@ -787,7 +788,9 @@ New flops. Each is a scan flop in the chain of its own clock tree:
   ``error_ack_q``, on ``tx_wclk``, which lengthen lane chains 1 to 3 by three
   flops in all.
 * Top: the four ``error_request`` bits and the four two-flop acknowledge
-  synchronizers, on ``clk_axi``, in the top's chains.
+  synchronizers, on ``clk_axi``, in the top's chains. The synchronizers sit
+  between the lanes and the register file, far from the register file's
+  clock leaves, so the top gains seven leaf buffers of ``clk_axi``.
 
 The cells added, moved and removed, and the nets routed again, are in the
 run record "ECO1" with the sign-off run that measured them.

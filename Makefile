@@ -426,7 +426,9 @@ readme-picture: $(BUILD)/ppg_top/reports/layout.png $(BUILD)/ppg_lane/reports/la
 # the lane's run), then the own checks. One whole sign-off at a time. The
 # 1.1667 GHz grade then signs off its ECO levels the same way.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
-# ECO_SIGNOFF_FLAGS does so for the ECO levels.
+# ECO_SIGNOFF_FLAGS does so for the ECO levels. Sign-off refuses --record
+# together with --release, which compares with the record: run the release
+# bars on their own.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 SIGNOFF_ECOS := $(if $(GRADE)$(ECO),,eco1)

@@ -8,9 +8,9 @@ database, the top from its final DEF read with the ECO lane's abstract. The
 released levels rebuild unchanged. Their final DEF and netlists of this
 build equal those of release 1.1 byte for byte.
 
-The figures below are from the flow run at commit e2ca9cc with the
-sign-off runs that followed it on that build. The release 1.2 run repeats
-them (run record "Release 1.2").
+The figures below are from the release 1.2 run, a clean checkout of commit
+bc18c2b (run record "Release 1.2"). The steps that led there ran on the
+working build and are named where they changed the method.
 
 Finding the patch
 -----------------
@@ -56,11 +56,23 @@ Repairs and placement
   u_regs.u_error_ack_sync.stage1_reg[0]``. Moving the new flops onto the
   nearest leaf buffer stacked nine of them at one buffer, and detailed
   routing did not converge (700 to 800 violations, mostly M6 shorts), so
-  that run was stopped. A new flop now keeps the place of its data and takes
-  the leaf of the nearest leaf buffer. The same check then read 56.2 ps.
+  that run was stopped. Taking the leaf of the nearest leaf buffer while the
+  flop kept its place passed the own check at 56.2 ps, but sign-off's clock
+  slew check failed: ``slew/func/TT: 166.83 ps (at most 60),
+  u_regs.u_error_ack_sync.stage1_reg[0]$_DFF_P_/CLK``. A new register more
+  than 20 um from its tree's leaves now gets a leaf buffer of its own, driven
+  by the branch of the nearest leaf. The top gained seven.
 * First places came from the lanes' origins, which put the acknowledge
   synchronizers in the top's port band. They now come from the pins' own
   positions.
+* New registers first took their names from the netlist with plain bus
+  brackets, where the released cells have them escaped. Sign-off's SPEF then
+  missed the nets of ``u_regs.error_request[3]`` and others (``parasitics``:
+  51 nets with no or partial parasitics) and its power run stopped. The names
+  are now escaped as the released ones are.
+* A scan path between released flops, ``u_axi.write_data[24]`` to
+  ``u_axi.write_data[18]``, missed hold at FF by 0.2 fs once the leaf buffers
+  had loaded their branches. Hold repair now aims 2 ps past zero on any net.
 
 Patch size
 ----------
@@ -74,30 +86,30 @@ released top DEF:
    * - Figure
      - Lane
      - Top
-   * - Cells added by the patch (gates, flops, port buffers)
+   * - Cells added by the patch (gates, flops, port or clock buffers)
      - 15 (10, 3, 2)
-     - 108 (96, 12, 0)
+     - 114 (95, 12, 7)
    * - Cells added by the repairs
-     - 0
-     - 74
+     - 2
+     - 96
    * - Cells added in all
-     - 15
-     - 182
+     - 17
+     - 210
    * - Cells removed (gates left with no load)
      - 0
      - 28
    * - Cells resized (threshold only)
      - 0
-     - 3
+     - 1
    * - Cells moved
      - 0
      - 0
    * - Nets whose pins the patch changed
-     - 30
-     - 273
+     - 31
+     - 283
    * - Nets rerouted
-     - 53
-     - 847
+     - 51
+     - 909
 
 Paths through the new logic
 ---------------------------
@@ -114,27 +126,28 @@ through any ECO cell, ``func`` mode:
      - Path
    * - SS
      - setup
-     - +21.5
+     - +44.9
      - ``u_store.stage_data[96]`` (clk_core) to ``u_axi.axi_rdata[0]``
        (clk_axi), through the new read cone
    * - SS
      - setup
-     - +47.9
+     - +47.7
      - ``u_laneK/u_config.active_source_q[0]`` to
        ``u_laneK/u_mapper.level_q[0]``, through the error XOR
    * - SS
-     - setup, bounded crossing
-     - +363.8
-     - ``u_regs.error_request[0]`` to the lane's request synchronizer
+     - hold
+     - +62.2
+     - ``u_regs.u_error_ack_sync.stage1_reg[2]`` to the scan input of
+       ``u_regs.coef[53]``
+   * - FF
+     - setup
+     - +383.2
+     - ``u_jump.seed3[1]`` to ``u_axi.write_slverr``
    * - FF
      - hold
-     - +22.0
-     - ``u_laneK/u_buffer.read_data_q[136]`` to the scan input of
-       ``u_laneK/u_error.u_error_sync.stage1_reg``
-   * - FF
-     - hold
-     - +25.3
-     - ``u_regs.offset3[26]`` to ``u_regs.error_request[0]``
+     - +20.8
+     - ``u_regs.u_error_ack_sync.stage1_reg[2]`` to the scan input of
+       ``u_regs.coef[53]``
 
 Before and after
 ----------------
@@ -150,32 +163,39 @@ Before and after
      - +30.8, +9.2
    * - Top setup, hold (sign-off, ps)
      - +13.2, +5.3
-     - +13.2, +5.5
-   * - Lane cells (sign-off's placement)
+     - +13.2, +5.4
+   * - Static IR drop (sign-off)
+     - lane 0.54%, top 0.98%
+     - lane 0.54%, top 0.98%
+   * - Lane cells (own cell count)
      - 30,554
-     - 30,569
+     - 30,571
    * - Flops in the top's chain 0, and in lane chains 1, 2, 3
      - 1,002; 1,632, 1,632, 1,632
      - 1,014; 1,632, 1,635, 1,632
    * - ``clk_axi`` skew, insertion (SS)
      - 10.8 ps, 335 ps
-     - 56.2 ps, 380 ps
+     - 78.2 ps, 402 ps
+   * - ``clk_core`` with ``clk_axi``, skew (SS)
+     - under 100 ps
+     - 88.0 ps
    * - Window, all four lanes
      - SS -48.1 to +38.4 ps, FF -21.7 to +24.8 ps
      - SS -48.1 to +38.4 ps, FF -21.7 to +24.8 ps
 
-The picture shows the lane with the ECO's 15 cells in red, 1 um wider on each
+The picture shows the lane with the ECO's 17 cells in red, 1 um wider on each
 side than the cells. ``make ECO=eco1 eco-picture`` generates it.
 
 .. image:: images/15-eco1-lane.png
-   :alt: the ECO lane with its 15 new cells in red
+   :alt: the ECO lane with its 17 new cells in red
 
 What stays weak
 ---------------
 
-* The top's ``clk_axi`` skew rose from 10.8 to 56.2 ps, within its 100 ps
-  limit. The acknowledge synchronizers sit between the lanes and the register
-  file, far from the register file's leaves.
+* The top's ``clk_axi`` skew rose from 10.8 to 78.2 ps, and ``clk_core`` with
+  ``clk_axi`` reads 88.0 ps, within their 100 ps limit. The acknowledge
+  synchronizers sit between the lanes and the register file, and their seven
+  leaf buffers hang one level lower in the tree than the released leaves.
 * The specification allows word i or i + 1. The RTL always gives i, so only
   the netlists can show the other branch, and the bench accepts either.
 * A request synchronizer that lags less than the buffer pointer's did when

@@ -251,3 +251,21 @@ the cell area in um2.
      - 0
      - 0
      - 43,550
+   * - ECO1, release 1.2, bc18c2b (15, 16)
+     - lane ECO
+     - GDS, whole sign-off PASS, release bars PASS
+     - +30.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,769
+   * - ECO1, release 1.2, bc18c2b (15, 16)
+     - top ECO
+     - GDS, whole sign-off PASS, hand-off SDC 48 of 48
+     - +13.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 43,638

@@ -201,3 +201,10 @@ What stays weak
 * A request synchronizer that lags less than the buffer pointer's did when
   the start distance was measured could put the error in word i - 1. No
   constraint excludes it, and no run has shown it.
+* The rule for i in the specification was read from simulations of the
+  patched lane RTL, and the bench's reach of 12 ``tx_wclk`` edges from the
+  accepting edge was measured in RTL too. Neither was derived apart from the
+  RTL.
+* With saturated FIR codes both placements of an error could give the same
+  words. The error tests keep the coefficients out of saturation, and the
+  bench counts placements that give the same words once.

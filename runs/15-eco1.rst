@@ -206,5 +206,6 @@ What stays weak
   accepting edge was measured in RTL too. Neither was derived apart from the
   RTL.
 * With saturated FIR codes both placements of an error could give the same
-  words. The error tests keep the coefficients out of saturation, and the
-  bench counts placements that give the same words once.
+  words. The specification asks error tests to keep the FIR out of
+  saturation, and the bench counts placements that give the same words
+  once. We did not check the coefficients of every error test against it.

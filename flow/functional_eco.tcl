@@ -265,74 +265,85 @@ while {[llength $left_nets] > 0} {
 # A new cell starts at the mean place of the released pins on its nets.
 # Nets of more than 16 pins, which spread over the level, count only for a
 # cell that has no other. Cells that see only new cells follow in later
-# rounds.
-set core [$block getCoreArea]
-set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-set placed [dict create]
-for {set round 0} {$round < 4} {incr round} {
-  dict for {name inst} $new_cells {
-    set xs {}
-    set ys {}
-    set nets {}
-    set wide {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      if {[llength [$net getITerms]] > 16} {
-        lappend wide $net
-      } else {
-        lappend nets $net
-      }
-    }
-    if {[llength $nets] == 0} {
-      set nets $wide
-    }
-    foreach net $nets {
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        set other_name [$other_inst getName]
-        if {$other_inst eq $inst} {
+# rounds. Cells in fixed keep their places and count as released.
+proc first_places {cells fixed} {
+  global block released
+  set core [$block getCoreArea]
+  set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set placed [dict create]
+  foreach inst $fixed {
+    dict set placed [$inst getName] 1
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      set nets {}
+      set wide {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
           continue
         }
-        if {[dict exists $released $other_name] || [dict exists $placed $other_name]} {
-          set box [$other getBBox]
-          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[llength [$net getITerms]] > 16} {
+          lappend wide $net
+        } else {
+          lappend nets $net
         }
       }
-      foreach bterm [$net getBTerms] {
-        if {[llength [$bterm getBPins]] > 0} {
-          lassign [pin_box $bterm] layer x y
-          lappend xs $x
-          lappend ys $y
+      if {[llength $nets] == 0} {
+        set nets $wide
+      }
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          set other_name [$other_inst getName]
+          if {$other_inst eq $inst} {
+            continue
+          }
+          if {[dict exists $released $other_name] || [dict exists $placed $other_name]} {
+            set box [$other getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[llength [$bterm getBPins]] > 0} {
+            lassign [pin_box $bterm] layer x y
+            lappend xs $x
+            lappend ys $y
+          }
         }
       }
-    }
-    if {[llength $xs] > 0} {
-      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      dict set placed [$inst getName] 1
+      if {[llength $xs] > 0} {
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+      }
     }
   }
-}
-dict for {name inst} $new_cells {
-  if {![dict exists $placed [$inst getName]]} {
-    $inst setLocation {*}$centre
-    $inst setPlacementStatus PLACED
+  foreach inst $cells {
+    if {![dict exists $placed [$inst getName]]} {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
+first_places [dict values $new_cells] {}
+
 # CLOCK AND SCAN OF NEW REGISTERS
-# A new register takes the leaf of the nearest leaf buffer on the tree that
-# clocks the released register sharing its clock in the patched netlist.
-# Where that buffer is more than 20 um away, a new leaf buffer of the same
-# cell is put beside the register, driven by the same branch, since a long
-# leaf wire left a synchronizer flop with a 167 ps clock slew. The register
-# then goes into the scan chain right after the nearest flop on its tree.
+# A new register joins a released leaf of the tree that clocks the released
+# register sharing its clock in the patched netlist: the leaf whose buffer
+# lies nearest and that has load to spare, up to the most flops that the
+# tree builder gave any leaf of that tree. A register more than 20 um from
+# that buffer moves next to it, and its data wires take the distance. A leaf
+# buffer of its own, hung on a distant branch, added about 100 ps of branch
+# wire to the top's clk_axi tree, and a long leaf wire gave a synchronizer
+# flop a 167 ps clock slew. The register then goes into the scan chain right
+# after the nearest flop on its tree.
 proc through_buffers {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -364,48 +375,82 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leaf nets of each tree, with their buffer and flop count
+set leaves [dict create]
+foreach flop $flops {
+  set leaf [[$flop findITerm CLK] getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set tree [through_buffers $leaf]
+  if {![dict exists $leaves $tree $leaf]} {
+    dict set leaves $tree $leaf [list [$driver getInst] 0]
+  }
+  lassign [dict get $leaves $tree $leaf] buffer count
+  dict set leaves $tree $leaf [list $buffer [incr count]]
+}
+
 set leaf_reach [expr {20 * $units}]
+set register_leaf [dict create]
 set chains_changed {}
-set leaf_buffers 0
+set registers_moved {}
 foreach name $new_registers {
   set inst [dict get $new_cells $name]
   set peer [find_inst [dict get $eco_clock_peer $name]]
   set tree [through_buffers [[$peer findITerm CLK] getNet]]
+  if {![dict exists $leaves $tree]} {
+    error "no clock leaf for $name"
+  }
 
   # Clock leaf
+  set most 0
+  dict for {leaf entry} [dict get $leaves $tree] {
+    set most [expr {max($most, [lindex $entry 1])}]
+  }
   set nearest ""
-  set tree_flops {}
-  foreach flop $flops {
-    set leaf [[$flop findITerm CLK] getNet]
-    if {$flop eq $inst || [through_buffers $leaf] ne $tree} {
+  dict for {leaf entry} [dict get $leaves $tree] {
+    lassign $entry buffer count
+    if {$count >= $most} {
       continue
     }
-    lappend tree_flops $flop
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set gap [distance [$driver getInst] $inst]
+    set gap [distance $buffer $inst]
     if {$nearest eq "" || $gap < [lindex $nearest 0]} {
-      set nearest [list $gap $leaf [$driver getInst]]
+      set nearest [list $gap $leaf $buffer $count]
     }
   }
   if {$nearest eq ""} {
-    error "no clock leaf for $name"
+    error "no leaf of [$tree getName] has load to spare for $name"
   }
-  lassign $nearest gap leaf leaf_driver
+  lassign $nearest gap leaf buffer count
   if {$gap > $leaf_reach} {
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "${prefix}_clock_leaf_$leaf_buffers"]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-    set leaf [odb::dbNet_create $block "${prefix}_clock_leaf_net_$leaf_buffers"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf
-    dict set new_cells "clock_leaf_$leaf_buffers" $buffer
-    incr leaf_buffers
+    $inst setLocation {*}[$buffer getLocation]
+    lappend registers_moved "[$inst getName] [format %.1f [expr {$gap / double($units)}]] um to [$buffer getName]"
   }
   [$inst findITerm CLK] connect $leaf
+  dict set leaves $tree $leaf [list $buffer [incr count]]
+  dict set register_leaf $name $buffer
+}
+
+# The new gates are placed again around the registers' final places.
+set new_gates {}
+dict for {name inst} $new_cells {
+  if {![dict exists $register_leaf $name]} {
+    lappend new_gates $inst
+  }
+}
+first_places $new_gates [lmap name $new_registers {dict get $new_cells $name}]
+
+foreach name $new_registers {
+  set inst [dict get $new_cells $name]
+  set leaf [[$inst findITerm CLK] getNet]
+  set tree [through_buffers $leaf]
+  set tree_flops {}
+  foreach flop $flops {
+    if {$flop ne $inst && [through_buffers [[$flop findITerm CLK] getNet]] eq $tree} {
+      lappend tree_flops $flop
+    }
+  }
 
   # Scan chain
   set candidates {}
@@ -530,6 +575,16 @@ dict for {name state} $released {
 }
 check_placement
 
+# Every new register must still lie within reach of its leaf buffer once legal.
+set farthest 0
+dict for {name buffer} $register_leaf {
+  set gap [distance [dict get $new_cells $name] $buffer]
+  if {$gap > $leaf_reach} {
+    error "$name lies [expr {$gap / double($units)}] um from its leaf buffer [$buffer getName]"
+  }
+  set farthest [expr {max($farthest, $gap)}]
+}
+
 # REPORT
 set report [open $::env(REPORTS)/$::env(STAGE).txt w]
 puts $report "cells added [dict size $new_cells]"
@@ -544,7 +599,10 @@ puts $report "register inputs moved to new cones [llength $rewired]"
 foreach entry $rewired {
   puts $report "  $entry"
 }
-puts $report "clock leaf buffers added $leaf_buffers"
+puts $report "registers moved to their clock leaf [llength $registers_moved], farthest from its leaf buffer [format %.1f [expr {$farthest / double($units)}]] um"
+foreach entry $registers_moved {
+  puts $report "  $entry"
+}
 puts $report "scan flops added to chains [llength $chains_changed]"
 foreach entry $chains_changed {
   puts $report "  $entry"

@@ -114,13 +114,14 @@ except = [
 reason = "the 28 gates and buffers fed only the old cones of the AXI read data bits 0 and 7, the response error flags and the lanes' error inputs, which the patch replaced; their list is the patch stage's report"
 
 # ECO SIZE
-# The patch adds 114 cells (95 gates, 12 flops and 7 clock leaf buffers) and changes the pins of 283
-# nets, and the repair of its nets changes 188 more. Cells added may reach three times the patch, for
-# repair buffers. The router moves about as many neighbours as the nets it must route, as in the lane, so
-# nets rerouted may reach twice the 471 nets that patch and repairs change. No start cell may move.
+# The patch adds 106 cells (94 gates and 12 flops) and changes the pins of 278 nets, and the repair of
+# its nets changes 141 more. Cells added may reach three times the patch, for repair buffers. Rerouting a
+# net moves its neighbours too: the router rerouted 1.9 times the nets that patch and repairs changed in
+# release 1.2, and 2.3 times once the new synchronizers' data wires crossed from the lanes to the
+# register file, so nets rerouted may reach two and a half times the 419. No start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 342
+max = 318
 
 [[goal]]
 figure = "cells_moved"
@@ -128,4 +129,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 942
+max = 1048

@@ -95,4 +95,21 @@ $(CHECKS)/eco/paths_%.txt: $(CHECK_CELLS) FORCE
 	@head -1 $@
 eco-paths: $(CHECKS)/eco/paths_slow.txt $(CHECKS)/eco/paths_fast.txt
 .PHONY: eco-paths
+# ERROR WORD
+# Each lane's error request and write pointer at their first synchronizer flops, flat at SS and FF,
+# against the range of words that the specification allows
+ERROR_WORD_RUNS := ppg_top.func.slow ppg_top.func.fast
+$(CHECKS)/error_word/%.log: FORCE
+	@mkdir -p $(@D)
+	@$(call check_layout,scripts/error_word.tcl,$(call timing_settings,$*),$@)
+check-error-word: $(addprefix $(CHECKS)/error_word/,$(addsuffix .log,$(ERROR_WORD_RUNS)))
+	@sh scripts/verdict.sh $^
+CHECK_TARGETS += check-error-word
+
+check-error-word-bad:
+	@mkdir -p $(BAD)
+	@$(call check_layout,scripts/error_word.tcl,$(call timing_settings,ppg_top.func.slow,tests/checks/error_word_late_request.tcl),$(BAD)/error_word.log)
+	@sh scripts/verdict.sh --bad $(BAD)/error_word.log
+check-bad-inputs: check-error-word-bad
+.PHONY: check-error-word check-error-word-bad
 endif

@@ -10,13 +10,11 @@ endif
 
 # FUNCTIONAL ECO
 # ECO=eco1 builds the ECO levels in build/eco1 from the released 1.1667 GHz databases in build, with the
-# patched copy of the RTL and tests (eco.mk).
+# patched copy of the RTL and tests (eco.mk). With GRADE=1g25 it builds them in build/1g25/eco1 from the
+# released databases of that grade in build/1g25, with the same patches and scripts.
 ECO ?=
 ifneq ($(filter-out eco1,$(ECO)),)
 $(error ECO is empty or eco1, not $(ECO))
-endif
-ifneq ($(and $(GRADE),$(ECO)),)
-$(error the ECO is made on the 1.1667 GHz grade only)
 endif
 
 SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
@@ -424,14 +422,14 @@ readme-picture: $(BUILD)/ppg_top/reports/layout.png $(BUILD)/ppg_lane/reports/la
 # SIGN-OFF
 # Every level to GDS, then sign-off on the lane, then on the top (which needs
 # the lane's run), then the own checks. One whole sign-off at a time. The
-# 1.1667 GHz grade then signs off its ECO levels the same way.
+# grade then signs off its ECO levels the same way.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
 # ECO_SIGNOFF_FLAGS does so for the ECO levels. Sign-off refuses --record
 # together with --release, which compares with the record: run the release
 # bars on their own.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
-SIGNOFF_ECOS := $(if $(GRADE)$(ECO),,eco1)
+SIGNOFF_ECOS := $(if $(ECO),,eco1)
 signoff: ppg_lane ppg_top
 	status=0; \
 	$(SIGNOFF_CMD) run signoff/ppg_lane$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \

@@ -1,10 +1,10 @@
 # FUNCTIONAL ECO
-# make ECO=eco1 ppg_lane ppg_top builds the ECO levels in build/eco1. The released levels in build are
-# built first and stay as they are: each ECO level starts from its released final database (the lane) or
-# final DEF (the top), and adds the cones that differ between the released netlist and the patched
-# copy's synthesis.
+# make ECO=eco1 ppg_lane ppg_top builds the ECO levels in build/eco1, or in build/1g25/eco1 with
+# GRADE=1g25. The released levels of the grade (build or build/1g25) are built first and stay as they
+# are: each ECO level starts from its released final database (the lane) or final DEF (the top), and
+# adds the cones that differ between the released netlist and the patched copy's synthesis.
 ifneq ($(ECO),)
-RELEASED := build
+RELEASED := build$(if $(GRADE),/$(GRADE))
 
 # PATCHED COPY
 ECO_COPIED := rtl tb model tests/lane
@@ -79,10 +79,11 @@ $(BUILD)/%/reports/eco_cells.png: $(BUILD)/%/final.def flow/eco_picture.py
 ECO_START_DEF_ppg_lane := $(RELEASED)/ppg_lane/final.def
 ECO_START_DEF_ppg_top := $(RELEASED)/ppg_top/final.def
 
-# runs/images/15-eco1-lane.png, the ECO lane's picture in its run record, is generated here and
-# committed with this rule
+# The ECO lane's picture in its run record (runs/images/15-eco1-lane.png for the 1.1667 GHz grade,
+# runs/images/18-eco1-1g25-lane.png for the 1.25 GHz grade) is generated here and committed with this rule
+ECO_PICTURE := runs/images/$(if $(GRADE),18-eco1-$(GRADE)-lane.png,15-eco1-lane.png)
 eco-picture: $(BUILD)/ppg_lane/reports/eco_cells.png
-	cp $< runs/images/15-eco1-lane.png
+	cp $< $(ECO_PICTURE)
 .PHONY: eco-picture
 
 # PATHS THROUGH THE NEW LOGIC

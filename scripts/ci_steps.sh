@@ -38,6 +38,11 @@ step patched-copy make ECO=eco1 build/eco1/src/applied
 step function-ppg_lane_eco1 signoff run signoff/ppg_lane_eco1.toml --only lock,design --out build/signoff/ci-function-ppg_lane_eco1
 step function-ppg_top_eco1 signoff run signoff/ppg_top_eco1.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top_eco1
 
+# SIGN-OFF: THE ECO1 CONFIGURATIONS OF THE 1.25 GHZ GRADE, AND THE TOP'S BENCH ON ITS PATCHED COPY AT 800 PS
+step patched-copy-1g25 make GRADE=1g25 ECO=eco1 build/1g25/eco1/src/applied
+step function-ppg_lane_1g25_eco1 signoff run signoff/ppg_lane_1g25_eco1.toml --only lock,design --out build/signoff/ci-function-ppg_lane_1g25_eco1
+step function-ppg_top_1g25_eco1 signoff run signoff/ppg_top_1g25_eco1.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top_1g25_eco1
+
 # FLOW THROUGH PLACEMENT AND ITS CHECKS
 step place-ppg_lane make place-ppg_lane
 step floorplan-ppg_lane make check-ppg_lane EARLY_STAGE=7_scan_stitch

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] grades 1g25.tcl]
+source [file join [file dirname [info script]] ppg_lane_eco1.func.sdc]

@@ -117,8 +117,9 @@ reason = "the 29 gates and buffers fed only the old cones of the AXI read data b
 # The patch adds 119 cells (107 gates and 12 flops) and changes the pins of 329 nets, and the repair of
 # its nets changes 160 more. Cells added may reach three times the patch, for repair buffers. Rerouting a
 # net moves its neighbours too: the router rerouted 1.9 times the nets that patch and repairs changed in
-# release 1.2, and 2.3 times once the new synchronizers' data wires crossed from the lanes to the
-# register file, so nets rerouted may reach two and a half times the 489. No start cell may move.
+# release 1.2, and 2.3 times in the 1.1667 GHz grade once the new synchronizers' data wires crossed from
+# the lanes to the register file, so nets rerouted may reach two and a half times the 489. No start cell
+# may move.
 [[goal]]
 figure = "cells_added"
 max = 357

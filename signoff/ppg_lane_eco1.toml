@@ -112,7 +112,7 @@ reason = "scan flops are swapped in and stitched into four chains after synthesi
 top = "ppg_lane_tb"
 files = ["build/eco1/src/model/ppg_model_pkg.sv", "build/eco1/src/tests/lane/ppg_lane_bench_pkg.sv", "build/eco1/src/tests/lane/ppg_lane_tb.sv"]
 inc = ["build/eco1/src/rtl/common"]
-plusargs = ["+test=back_to_back", "+test=adjust", "+test=restart", "+test=error_run", "+test=error_first", "+test=error_reset"]
+plusargs = ["+test=back_to_back", "+test=adjust", "+test=restart", "+test=error_run", "+test=error_first", "+test=error_reset", "+test=error_early"]
 timescale = "1ns/1ps"
 
 # FROZEN

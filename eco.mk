@@ -111,6 +111,21 @@ check-error-word-bad:
 	@mkdir -p $(BAD)
 	@$(call check_layout,scripts/error_word.tcl,$(call timing_settings,ppg_top.func.slow,tests/checks/error_word_late_request.tcl),$(BAD)/error_word.log)
 	@sh scripts/verdict.sh --bad $(BAD)/error_word.log
-check-bad-inputs: check-error-word-bad
-.PHONY: check-error-word check-error-word-bad
+# The top bench's error test error_sources, edited to saturate the codes that its errors change, must
+# fail on the saturation assertion.
+check-bench-bad: $(ECO_SRC)/applied
+	@rm -rf $(BAD)/bench
+	@mkdir -p $(BAD)/bench
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(BAD)/bench/
+	@sed -i -f tests/checks/bench_error_saturated.sed $(BAD)/bench/tb/ppg_tb.sv
+	@cmp -s $(ECO_SRC)/tb/ppg_tb.sv $(BAD)/bench/tb/ppg_tb.sv && { echo "the bad input's edit did not apply"; exit 1; } || true
+	@cd $(BAD)/bench && sh $(CURDIR)/tools/bench.sh +test=error_sources > run.txt 2>&1; \
+	line=$$(grep -m1 'saturates the FIR' build/bench/*/error_sources.log); \
+	if [ -n "$$line" ]; then echo "$$line  FAIL"; echo "0 passed, 1 failed"; \
+	else echo "error_sources: no saturation reported  pass"; echo "1 passed, 0 failed"; fi > ../bench.log; \
+	echo 0 > ../bench.log.status
+	@sh scripts/verdict.sh --bad $(BAD)/bench.log
+
+check-bad-inputs: check-error-word-bad check-bench-bad
+.PHONY: check-error-word check-error-word-bad check-bench-bad
 endif

@@ -10,7 +10,8 @@ to S5; the table gives the outcome of each. After release 1.0 a proposed
 change to report each lane's start word was reviewed by working cases
 through it (W1 to W5). That change was not made. After release 1.1 the
 functional ECO that adds bit error insertion (ECO1) was reviewed the same way
-(E1 to E5), and the plan was corrected for every case.
+(E1 to E5), and the plan was corrected for every case. After release 1.2 we
+found one more case in the ECO by reasoning about the crossing (E6).
 
 First review
 ------------
@@ -412,3 +413,40 @@ plan now carries a fix for each.
      - Fixed in the plan. Part ``error_lane_reset`` of bench run ``errors`` resets one lane in
        mid-run, writes ``ERROR``, checks that pending stays set, and looks for
        the error in ``w_0`` of the next run.
+
+After release 1.2
+-----------------
+
+Release 1.2's run record noted that the rule for the error's word had been
+read from RTL simulations. Working the crossing through by hand gave the case
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome and test
+   * - E6
+     - Lane 2 at FF: the request leaves the register file right above the
+       lane and reaches its first synchronizer flop up to 15 ps before the
+       write pointer of the same ``clk_core`` edge reaches its own. A
+       ``tx_wclk`` edge that falls between the two captures the request one
+       edge before the pointer, and the error lands in word i - 1, which the
+       specification of release 1.2 did not allow. A verifier that accepts
+       only i and i + 1 reports a fault in a correct lane.
+     - medium
+     - The specification derives i from the stage counts and allows words
+       i - 1, i and i + 1. The own check ``check-error-word`` times the
+       request against the pointer flat at SS and FF, with derates, on every
+       ECO layout and fails where word i - 2 or i + 2 could occur.
+     - Fixed in the specification and the bench. The top bench tries all
+       three placements and wants exactly one to explain each run. Lane bench
+       test ``error_early`` changes ``cfg_error`` ahead of a ``clk_core``
+       edge, so that its flop takes it one edge before the pointer, and finds
+       the error in word i - 1. ``make ECO=eco1 check-error-word`` passes 8 of
+       8 on release 1.2.1's layouts and fails on its bad input.
+

@@ -9,7 +9,10 @@ resource, the outcome is given, or it is stated that the order is free.
 Release 1.2 adds bit error insertion, made as a functional ECO (ECO1) on the
 released design. Every item that ECO1 adds or changes is marked ECO1
 (release 1.2). Without those items the text describes release 1.1, which the
-frozen design still builds.
+frozen design still builds. Release 1.2.1 derives which word carries the
+error from the pipeline's stages and widens its range by one word, to i - 1
+(see "Bit error insertion"). Release 1.3 gives the 1.25 GHz grade the same
+ECO, so both grades have the same register map.
 
 Top-level ports
 ---------------
@@ -534,10 +537,11 @@ insertion".
   FIR.
 * Error request against a stop. The words that a stop lets through with
   ``run`` high are run words and can carry the error. With ``w_L`` the last
-  run word of the stopped run, a request with ``i + 1 <= L`` goes into word i
-  or i + 1, and one with ``i > L`` stays pending and goes into ``w_0`` of the
-  next run. With ``i = L`` it goes into ``w_L`` or into the next run's
-  ``w_0``, and either is allowed.
+  run word of the stopped run, a request with ``i + 1 <= L`` goes into word
+  i - 1, i or i + 1, and one with ``i - 1 > L`` stays pending and goes into
+  ``w_0`` of the next run. With ``i - 1 <= L < i + 1`` it goes into one of
+  the words from ``w_(i-1)`` to ``w_L`` or into the next run's ``w_0``, and
+  each is allowed.
 * Error request against the one-word adjustment. With the adjustment in
   effect, word i is one lower (a = 1). The idle word that turning the
   adjustment on inserts carries no error. The word that turning it off drops
@@ -724,31 +728,76 @@ Which word carries the error is defined at the ports. Edges are counted in
    * - a
      - 1 when the one-word adjustment is in effect for the run, otherwise 0
 
-With ``i = E - M - d - 2 - a``, the request takes effect from word i or from
-word i + 1 of the run, and either may occur. Which one depends on where lane
-K's ``tx_wclk`` edges fall against edge E and on the delay of the crossing,
-so simulations of one test on the RTL and on a netlist can differ. The error
-goes into the first word from there on that lane K sends as a run word, which
-is a word whose run bit is high at the output of lane K's elastic buffer.
-That bit is low for every word broadcast with ``run`` low, for the idle word
-that turning the adjustment on inserts and, after a reset of either side of
-the lane, for every word until the lane has read a word marked first. An
-error is therefore never spent on a word sent as the idle code. It follows
-that:
+Word i follows from the stages between the register file and the source
+select. Every stage below is one register, and both synchronizers have two
+flops. Both clocks run at the same rate, so a ``tx_wclk`` edge that captures
+the write count of ``clk_core`` edge n is followed by edges that capture the
+counts of n + 1, n + 2 and so on. Edge t below is the ``tx_wclk`` edge at
+which the first flop of the pointer synchronizer takes the count of edge E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+   * - broadcast registers take ``w_j``
+     - ``clk_core`` M + j
+   * - lane input register takes ``w_j``
+     - ``clk_core`` M + j + 1
+   * - elastic buffer writes ``w_j``, write count becomes c + j + 1
+     - ``clk_core`` M + j + 2
+   * - pointer synchronizer, first flop, takes the count of edge E - 1
+     - ``tx_wclk`` t - 1
+   * - second flop holds it, read pointer = that count less d, so it points
+       at ``w_j`` with j = E - M - d - 2
+     - ``tx_wclk`` t
+   * - buffer output register takes ``w_j``
+     - ``tx_wclk`` t + 1
+   * - one-word adjustment, when in effect, holds the output one edge longer,
+       so the word there is ``w_(j-a)``
+     - ``tx_wclk`` t + 1
+   * - request synchronizer, first flop, takes the request bit of edge E
+     - ``tx_wclk`` t
+   * - second flop holds it, so the error is pending from
+     - ``tx_wclk`` t + 1
+   * - source select inverts the bit of the word at the buffer output and the
+       mapper register takes it
+     - ``tx_wclk`` t + 2
+
+So where the request's first flop takes the new bit at the same edge t as
+the pointer's first flop takes the count of edge E, the error is pending
+while ``w_i`` is at the buffer output, with ``i = E - M - d - 2 - a``. The
+request travels from the register file across the top and the pointer from
+inside the lane, so the request's flop can take it one ``tx_wclk`` edge later
+than edge t, which gives word i + 1, or one edge earlier, which gives word
+i - 1. The layouts keep the request within one period, less both flops'
+setup and hold, of the pointer at every corner, so no other word can occur.
+The request therefore takes effect from word i - 1, i or i + 1 of the run,
+and each of the three may occur. Which one depends on where lane K's
+``tx_wclk`` edges fall against edge E and on the delays of both crossings,
+so simulations of one test on the RTL and on a netlist can differ.
+
+The error goes into the first word from there on that lane K sends as a run
+word, which is a word whose run bit is high at the output of lane K's
+elastic buffer. That bit is low for every word broadcast with ``run`` low,
+for the idle word that turning the adjustment on inserts and, after a reset
+of either side of the lane, for every word until the lane has read a word
+marked first. An error is therefore never spent on a word sent as the idle
+code. It follows that:
 
 * A request whose write response comes before the start command or the
   trigger of a run, while lane K sends the idle code, goes into that run's
   ``w_0`` exactly.
-* A request made while the run goes on goes into word i or word i + 1, where
-  a negative number stands for ``w_0``.
+* A request made while the run goes on goes into word i - 1, i or i + 1,
+  where a negative number stands for ``w_0``.
 * A request that reaches only idle words stays pending and goes into ``w_0``
   of the next run.
 
-A verifier computes the model's output with the error in word ``max(i, 0)``
-and with it in word ``max(i + 1, 0)``, and exactly one of the two must match
-the lane's output. When ``i + 1 <= 0`` the two are the same word. Note that a
-FIR in saturation can hide an error, so error tests use coefficients for
-which the affected codes do not saturate.
+A verifier computes the model's output with the error in word
+``max(i - 1, 0)``, in ``max(i, 0)`` and in ``max(i + 1, 0)``, and exactly one
+of these must match the lane's output, where placements that give the same
+output count once. A FIR in saturation can hide an error, so error tests use
+coefficients for which no code that the error changes saturates.
 
 Throughput
 ----------

@@ -715,7 +715,8 @@ ECO1: bit error insertion
 Release 1.2 adds a per-lane command that inverts one bit of the pattern
 (*Bintulu-PPG interface*, "Bit error insertion"). The design is frozen, so
 the change is made as a functional ECO on the released 1.1667 GHz layouts.
-The 1.25 GHz grade is not changed and stays at release 1.1.
+Release 1.3 applies the same ECO to the 1.25 GHz grade (see "ECO1 after
+release 1.2").
 
 What stays frozen, and why:
 
@@ -746,10 +747,12 @@ Method, per level:
 * ``flow/functional_eco.tcl`` adds the cells to the released database, moves
   the changed register inputs to their new cones and removes gates left with
   no load. New cells start at the mean place of the released pins on their
-  nets. A new register takes the leaf of the nearest leaf buffer of its clock
-  tree, or a new leaf buffer beside it where the nearest is more than 20 um
-  away, and is stitched into the scan chain right after the nearest flop on
-  its tree. New ports get port buffers as the released ones have. Released
+  nets. A new register joins the nearest released leaf of its clock tree
+  that has load to spare, up to the largest flop count that the tree builder
+  gave a leaf of that tree. Where that leaf's buffer is more than 20 um away,
+  the register moves next to it and its data wires take the distance, and
+  the new gates are then placed again around the registers. It is stitched
+  into the scan chain right after the nearest flop on its tree. New ports get port buffers as the released ones have. Released
   cells are locked while the new ones are legalized.
 * ``flow/eco_route.tcl`` routes the nets whose pins changed, then repairs with
   new buffers and sizes of the new cells, and lets released cells change only
@@ -788,9 +791,38 @@ New flops. Each is a scan flop in the chain of its own clock tree:
   ``error_ack_q``, on ``tx_wclk``, which lengthen lane chains 1 to 3 by three
   flops in all.
 * Top: the four ``error_request`` bits and the four two-flop acknowledge
-  synchronizers, on ``clk_axi``, in the top's chains. The synchronizers sit
-  between the lanes and the register file, far from the register file's
-  clock leaves, so the top gains seven leaf buffers of ``clk_axi``.
+  synchronizers, on ``clk_axi``, in the top's chains. The synchronizers'
+  data come from the lanes' north edges, but their clock leaves are in the
+  register file, so they sit in the register file beside the released status
+  synchronizers, and no leaf buffer is added.
 
 The cells added, moved and removed, and the nets routed again, are in the
 run record "ECO1" with the sign-off run that measured them.
+
+ECO1 after release 1.2
+----------------------
+
+Release 1.2.1 fixes three points of release 1.2 on the 1.1667 GHz ECO levels,
+and release 1.3 applies the ECO to the 1.25 GHz grade. The released levels
+and the RTL and test patches' function stay as they are.
+
+* Clock leaves. In release 1.2 the top's four acknowledge synchronizers
+  started at the lanes' north edges, up to 190 um from the register file's
+  ``clk_axi`` leaves. Each got a leaf buffer beside it, driven from the
+  branch net of the nearest leaf, which stretched two branch nets from about
+  35 um to 221 um and 158 um and put 70 ps to 100 ps of wire ahead of the new
+  leaves. ``clk_axi`` skew rose from 10.8 ps to 78.2 ps. New registers now
+  join released leaves as described above, so every tree keeps the shape that
+  the tree builder gave it.
+* Which word. The request and the buffer's write pointer reach lane K's
+  ``tx_wclk`` domain over different paths, so the edge that captures the
+  request can differ by one from the edge that captures the pointer of the
+  same ``clk_core`` edge. The specification derives word i from the stage
+  counts and states the range that these arrivals allow, and the own check
+  ``check-error-word`` times them flat at SS and FF on every ECO layout.
+* Saturation. The bench asserts, in every error test, that no DAC code that
+  the error changes saturates in any placement that it tries.
+* 1.25 GHz grade. ``make GRADE=1g25 ECO=eco1`` builds the ECO levels in
+  ``build/1g25/eco1`` from the grade's released layouts, with the same
+  patches, scripts and ECO constraints, which read the grade's figures.
+  The levels are ``ppg_lane_1g25_eco1`` and ``ppg_top_1g25_eco1``.

@@ -396,8 +396,9 @@ plan now carries a fix for each.
      - The word is stated at the ports (interface specification, "Bit error
        insertion"). A request whose response comes before a run's start or
        trigger hits ``w_0`` exactly, and one in mid-run hits word i or i+1,
-       either being allowed. The bench compares the output with the model's
-       for both and requires exactly one to match.
+       either being allowed (i - 1 too since release 1.2.1, see E6). The
+       bench compares the output with the model's for each and requires
+       exactly one to match.
      - Fixed in the plan. Parts ``error_sources`` and ``error_idle`` of bench run ``errors``, on
        the RTL and on the ECO netlists.
    * - E5

@@ -363,6 +363,26 @@ budgets of the constraints note ("Speed grades"): AXI4-Lite 880 ps,
 ``trigger_in`` and ``marker_out`` 360 ps, and the same +/-75 ps window,
 which leaves -65 to +51 ps after uncertainty.
 
+ECO1 levels
+~~~~~~~~~~~
+
+Bit error insertion (*Bintulu-PPG interface*, "Bit error insertion") is made
+as a functional ECO on the released layouts of each grade. The ECO tops
+``ppg_top_eco1`` (1.1667 GHz) and ``ppg_top_1g25_eco1`` (1.25 GHz) keep the
+released outline, ports and south-edge pin order, so either one takes the
+released top's place on the chip without a change to the chip's wiring.
+``make ECO=eco1 handoff`` delivers the views in ``build/eco1/handoff`` and
+writes the window reports and pin order into ``handoff/eco1/``, and
+``make GRADE=1g25 ECO=eco1 handoff`` does so for the 1.25 GHz grade in
+``build/1g25/eco1/handoff`` and ``handoff/1g25/eco1/``. The SDC, SPEF and
+timing views are made as for the released levels.
+
+Both grades carry the same ``ERROR`` register and the same error command, so
+one test program serves both. A program that looks for its error in the
+pattern must allow words i - 1, i and i + 1 for a request made in mid-run,
+as the interface specification states, or make its request before the run's
+start, which puts the error in ``w_0`` exactly.
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -771,7 +771,7 @@ request travels from the register file across the top and the pointer from
 inside the lane, so the request's flop can take it one ``tx_wclk`` edge later
 than edge t, which gives word i + 1, or one edge earlier, which gives word
 i - 1. The layouts keep the request within one period, less both flops'
-setup and hold, of the pointer at every corner, so no other word can occur.
+setup and hold, of the pointer at SS and at FF, so no other word can occur.
 The request therefore takes effect from word i - 1, i or i + 1 of the run,
 and each of the three may occur. Which one depends on where lane K's
 ``tx_wclk`` edges fall against edge E and on the delays of both crossings,

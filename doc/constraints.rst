@@ -242,6 +242,26 @@ lane's broadcast input keeps 800 - 460 - 24 = 316 ps, still far above what its
 first band needs. The window stays at +/-75 ps, which leaves -65 to +51 ps
 after uncertainty at 800 ps.
 
+ECO1 constraints
+----------------
+
+Each ECO level has its own SDC per mode, ``ppg_lane_eco1.*.sdc`` and
+``ppg_top_eco1.*.sdc``, which read the released files and add what their port
+patterns miss. ``cfg_error`` matches the lane's ``cfg_*`` inputs and so takes
+their 500 ps input budget, their one-period bound into ``tx_wclk`` and no
+hold check, as ``cfg_update`` does. ``cfg_error_ack`` gets the 430 ps output
+budget of ``cfg_ack``. The top has no new port, and its request and
+acknowledge paths fall under the released bounds between ``clk_axi`` and each
+``tx_wclkK``. The 1.25 GHz grade's ECO files, ``ppg_lane_1g25_eco1.func.sdc``
+and ``ppg_top_1g25_eco1.func.sdc``, read ``1g25.tcl`` first and then the same
+ECO files.
+
+No constraint bounds the request's arrival at a lane against the write
+pointer's, which decides whether an error lands in word i - 1, i or i + 1.
+A bound that held at SS and FF alike would need delay cells on the request
+path and would rest on the layout's clock insertions. The own check
+``check-error-word`` times both arrivals flat on each ECO layout instead.
+
 Timing views of the lane
 ------------------------
 

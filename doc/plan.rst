@@ -810,8 +810,8 @@ and the RTL and test patches' function stay as they are.
   started at the lanes' north edges, up to 190 um from the register file's
   ``clk_axi`` leaves. Each got a leaf buffer beside it, driven from the
   branch net of the nearest leaf, which stretched two branch nets from about
-  35 um to 221 um and 158 um and put 70 ps to 100 ps of wire ahead of the new
-  leaves. ``clk_axi`` skew rose from 10.8 ps to 78.2 ps. New registers now
+  35 um to 221 um and 158 um and put 62 ps of wire, with a 200 ps slew, ahead
+  of the new leaf buffers. ``clk_axi`` skew rose from 10.8 ps to 78.2 ps. New registers now
   join released leaves as described above, so every tree keeps the shape that
   the tree builder gave it.
 * Which word. The request and the buffer's write pointer reach lane K's

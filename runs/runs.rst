@@ -269,3 +269,39 @@ the cell area in um2.
      - 0
      - 0
      - 43,638
+   * - ECO1 clock leaves fixed, releases 1.2.1 and 1.3, f62033d (17, 19)
+     - lane ECO
+     - GDS, whole sign-off PASS, release bars PASS
+     - +30.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,769
+   * - ECO1 clock leaves fixed, releases 1.2.1 and 1.3, f62033d (17, 19)
+     - top ECO
+     - GDS, whole sign-off PASS, release bars PASS, hand-off SDC 48 of 48
+     - +13.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 43,634
+   * - ECO1 on the 1.25 GHz grade, release 1.3, f62033d (18, 19)
+     - lane ECO
+     - GDS, whole sign-off PASS, release bars PASS
+     - +31.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,768
+   * - ECO1 on the 1.25 GHz grade, release 1.3, f62033d (18, 19)
+     - top ECO
+     - GDS, whole sign-off PASS, release bars PASS, hand-off SDC 48 of 48
+     - +11.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 43,568

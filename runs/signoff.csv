@@ -33,23 +33,40 @@ ppg_lane_1g25,setup_slack_ns,0.031077
 ppg_lane_1g25,synth_cells,26716
 ppg_lane_1g25,timed_endpoints,24876
 ppg_lane_1g25,wire_length_um,183614
+ppg_lane_1g25_eco1,bench_symbols_per_wclk,96
+ppg_lane_1g25_eco1,bench_workload_end_ns,6909
+ppg_lane_1g25_eco1,bench_workload_start_ns,4510
+ppg_lane_1g25_eco1,cell_area_um2,4741.78
+ppg_lane_1g25_eco1,core_area_um2,7672.35
+ppg_lane_1g25_eco1,die_area_um2,7874.6
+ppg_lane_1g25_eco1,excepted_endpoints,3032
+ppg_lane_1g25_eco1,exceptions,18
+ppg_lane_1g25_eco1,hold_slack_ns,0.009206
+ppg_lane_1g25_eco1,max_delays_ns,10.8
+ppg_lane_1g25_eco1,multicycles,-1
+ppg_lane_1g25_eco1,period_ns,0.8
+ppg_lane_1g25_eco1,power_mw,16.649
+ppg_lane_1g25_eco1,setup_slack_ns,0.031077
+ppg_lane_1g25_eco1,synth_cells,26770
+ppg_lane_1g25_eco1,timed_endpoints,24890
+ppg_lane_1g25_eco1,wire_length_um,184041
 ppg_lane_eco1,bench_symbols_per_wclk,96
 ppg_lane_eco1,bench_workload_end_ns,7401
 ppg_lane_eco1,bench_workload_start_ns,4831
-ppg_lane_eco1,cell_area_um2,4742.28
+ppg_lane_eco1,cell_area_um2,4742.35
 ppg_lane_eco1,core_area_um2,7672.35
 ppg_lane_eco1,die_area_um2,7874.6
 ppg_lane_eco1,excepted_endpoints,3032
 ppg_lane_eco1,exceptions,18
-ppg_lane_eco1,hold_slack_ns,0.009243
+ppg_lane_eco1,hold_slack_ns,0.009096
 ppg_lane_eco1,max_delays_ns,10.857
 ppg_lane_eco1,multicycles,-1
 ppg_lane_eco1,period_ns,0.857
-ppg_lane_eco1,power_mw,15.6466
+ppg_lane_eco1,power_mw,15.647
 ppg_lane_eco1,setup_slack_ns,0.030845
 ppg_lane_eco1,synth_cells,26748
 ppg_lane_eco1,timed_endpoints,24890
-ppg_lane_eco1,wire_length_um,188353
+ppg_lane_eco1,wire_length_um,188352
 ppg_top,bench_symbols_per_wclk,96
 ppg_top,bench_workload_end_ns,7374
 ppg_top,bench_workload_start_ns,4803
@@ -84,20 +101,37 @@ ppg_top_1g25,setup_slack_ns,0.010849
 ppg_top_1g25,synth_cells,13260
 ppg_top_1g25,timed_endpoints,25538
 ppg_top_1g25,wire_length_um,395060
+ppg_top_1g25_eco1,bench_symbols_per_wclk,96
+ppg_top_1g25_eco1,bench_workload_end_ns,6909
+ppg_top_1g25_eco1,bench_workload_start_ns,4510
+ppg_top_1g25_eco1,cell_area_um2,3499.78
+ppg_top_1g25_eco1,core_area_um2,66008.9
+ppg_top_1g25_eco1,die_area_um2,66008.9
+ppg_top_1g25_eco1,excepted_endpoints,6792
+ppg_top_1g25_eco1,exceptions,20
+ppg_top_1g25_eco1,hold_slack_ns,0.008987
+ppg_top_1g25_eco1,max_delays_ns,12.4
+ppg_top_1g25_eco1,multicycles,-1
+ppg_top_1g25_eco1,period_ns,0.8
+ppg_top_1g25_eco1,power_mw,181.138
+ppg_top_1g25_eco1,setup_slack_ns,0.011022
+ppg_top_1g25_eco1,synth_cells,13269
+ppg_top_1g25_eco1,timed_endpoints,25594
+ppg_top_1g25_eco1,wire_length_um,401938
 ppg_top_eco1,bench_symbols_per_wclk,96
 ppg_top_eco1,bench_workload_end_ns,7401
 ppg_top_eco1,bench_workload_start_ns,4831
-ppg_top_eco1,cell_area_um2,3569.64
+ppg_top_eco1,cell_area_um2,3565.48
 ppg_top_eco1,core_area_um2,66008.9
 ppg_top_eco1,die_area_um2,66008.9
 ppg_top_eco1,excepted_endpoints,6792
 ppg_top_eco1,exceptions,20
-ppg_top_eco1,hold_slack_ns,0.005384
+ppg_top_eco1,hold_slack_ns,0.005386
 ppg_top_eco1,max_delays_ns,12.571
 ppg_top_eco1,multicycles,-1
 ppg_top_eco1,period_ns,0.857
-ppg_top_eco1,power_mw,169.593
+ppg_top_eco1,power_mw,169.529
 ppg_top_eco1,setup_slack_ns,0.013223
-ppg_top_eco1,synth_cells,13239
+ppg_top_eco1,synth_cells,13163
 ppg_top_eco1,timed_endpoints,25594
-ppg_top_eco1,wire_length_um,403159
+ppg_top_eco1,wire_length_um,402290

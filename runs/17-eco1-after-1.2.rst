@@ -130,8 +130,11 @@ buffer. The synchronizers' data wires now run from the lanes to the register
 file, and the router rerouted 970 nets, 2.3 times the 419 that the patch and
 its repairs changed, against 1.9 times in release 1.2. The goals of
 ``signoff/ppg_top_eco1.toml`` follow from the new patch's size with that
-factor, and the reasons are in the file. The lane's patch is the same as in
-release 1.2.
+factor, and the reasons are in the file. The top's repairs added 73 cells,
+so it gained 179 in all and lost the same 28 gates as in release 1.2. The
+lane's patch is the same 15 cells as in release 1.2, and its repairs added
+three hold buffers (two in release 1.2), so it gained 18 cells, with 58 nets
+rerouted.
 
 The error's word
 ----------------

@@ -485,3 +485,30 @@ SIGNOFF PASS at both levels of both grades with every own check passing,
 and ``make GRADE=1g25 handoff`` delivered the grade's views and passed its
 check of the delivered SDC (run record "Release 1.1"). Its known
 limitations are those of release 1.0.1.
+
+Release 1.2
+-----------
+
+Release 1.2 adds bit error insertion to the 1.1667 GHz grade as the ECO
+levels ``ppg_lane_eco1`` and ``ppg_top_eco1`` (see "ECO1 levels"), from one
+clean checkout of commit bc18c2b (run record "Release 1.2"). The released
+levels stay as in release 1.1. Its known limitations are those of release
+1.1, and the ``clk_axi`` skew of 78.2 ps that the new synchronizers' clock
+leaves brought.
+
+Releases 1.2.1 and 1.3
+----------------------
+
+Release 1.2.1 replaces the ECO levels of release 1.2 on the 1.1667 GHz grade:
+the new registers sit on released clock leaves, so ``clk_axi`` keeps its
+released skew and insertion, and an error requested in mid-run can land in
+word i - 1, i or i + 1 (see "ECO1 levels"). Release 1.3 adds the same ECO
+levels to the 1.25 GHz grade. Both come from one clean checkout of commit
+f62033d, in which ``make signoff`` and ``make GRADE=1g25 signoff`` gave
+SIGNOFF PASS at all eight levels with every own check passing, sign-off's
+release bars passed at the four ECO levels, and ``make ECO=eco1 handoff``
+and ``make GRADE=1g25 ECO=eco1 handoff`` passed their check of the delivered
+SDC (run record "Releases 1.2.1 and 1.3"). The released levels of both grades
+are those of release 1.1, byte for byte. Known limitations are those of
+release 1.1, and the word i - 1, which rests on the ECO layouts' arrivals at
+SS and FF.

@@ -155,7 +155,12 @@ Which ``tx_wclk`` edge takes the request, against the one that takes the
 pointer of the same ``clk_core`` edge, depends on the two arrivals at the
 first flops. The new own check ``check-error-word`` times them flat across
 the levels, with the 5% derates of the SDC, and takes each flop's setup and
-hold at its own slews. Request after pointer, in ps:
+hold at its own slews. For each first flop it takes the data's arrival at D
+from the ``clk_core`` source edge that launched it, rising or falling, less
+the capture clock's arrival at CLK from the ``tx_wclkK`` port, earliest data
+against latest clock and the reverse. For lane 2 at FF that gives the
+request 185.5 to 244.6 ps and the pointer's three bits 140.1 to 200.4 ps.
+Request after pointer, in ps:
 
 .. list-table::
    :header-rows: 1

@@ -197,10 +197,17 @@ $(BUILD)/$(1)/stamps/6_place: $(BUILD)/$(1)/5_grid.odb $(FLOW_COMMON) flow/place
 $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/stamps/6_place
 	$$(call layout_stage,$(1),6_place,5_grid.odb,place)
 
-$(BUILD)/$(1)/stamps/7_scan_stitch: $(BUILD)/$(1)/6_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/scan.tcl $(call sdc_files,$(1)) FORCE
+# Spare groups take their places after global placement, and the design is
+# legalized around them.
+$(BUILD)/$(1)/stamps/6_spares: $(BUILD)/$(1)/6_place.odb $(FLOW_COMMON) flow/spares.tcl flow/checks.tcl flow/$(1)/spares.tcl $(call sdc_files,$(1)) FORCE
+	$$(call stamp,$$(call layout_settings,$(1)))
+$(BUILD)/$(1)/6_spares.odb: $(BUILD)/$(1)/stamps/6_spares
+	$$(call layout_stage,$(1),6_spares,6_place.odb,spares)
+
+$(BUILD)/$(1)/stamps/7_scan_stitch: $(BUILD)/$(1)/6_spares.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/scan.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/7_scan_stitch.odb: $(BUILD)/$(1)/stamps/7_scan_stitch
-	$$(call layout_stage,$(1),7_scan_stitch,6_place.odb,scan_stitch)
+	$$(call layout_stage,$(1),7_scan_stitch,6_spares.odb,scan_stitch)
 
 $(BUILD)/$(1)/stamps/8_repair: $(BUILD)/$(1)/7_scan_stitch.odb $(FLOW_COMMON) flow/repair.tcl flow/keep_window.tcl flow/checks.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
@@ -248,6 +255,7 @@ $(BUILD)/$(1)/reports/layout.png: $(BUILD)/$(1)/final.def flow/picture.tcl
 	$$(call picture,$(1))
 
 $(BUILD)/$(1)/6_place.def: $(BUILD)/$(1)/6_place.odb
+$(BUILD)/$(1)/6_spares.def: $(BUILD)/$(1)/6_spares.odb
 $(BUILD)/$(1)/7_scan_stitch.def: $(BUILD)/$(1)/7_scan_stitch.odb
 $(BUILD)/$(1)/8_repair.def $(BUILD)/$(1)/8_repair.v: $(BUILD)/$(1)/8_repair.odb
 

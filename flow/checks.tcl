@@ -81,6 +81,43 @@ foreach net {VDD VSS} {
   }
 }
 
+# SPARE CELLS
+# Once placed, every spare keeps its master, place and fixed status through
+# every later stage, and its gates and tie cells stay dont_touch. A group
+# holds the thirteen cells and 24 tie cells that flow/spares.tcl gives it.
+set spare_masters {flop0 SDFHx1 flop1 SDFHx1 nand0 NAND2xp5 nand1 NAND2xp5 nor0 NOR2xp33 nor1 NOR2xp33
+  inv0 INVx1 inv1 INVx1 aoi AOI22xp5 oai OAI22xp5 xor XOR2xp5 buf BUFx2 hold HB1xp67}
+set spare_groups_found [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_g([0-9]+)_([a-z]+[0-9]?)(_tie[A-Z0-9]+)?$} $name -> group kind tie]} {
+    continue
+  }
+  dict incr spare_groups_found $group
+  set master [[$inst getMaster] getName]
+  if {$tie ne ""} {
+    set want [expr {$kind in {aoi oai xor buf hold} ? "TIEHIx1" : "TIELOx1"}]
+  } elseif {[dict exists $spare_masters $kind]} {
+    set want [dict get $spare_masters $kind]
+  } else {
+    set want unknown
+  }
+  if {$master ne "${want}_ASAP7_75t_R"} {
+    lappend faults "spare $name is $master"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend faults "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {($tie ne "" || ![string match flop* $kind]) && ![$inst isDoNotTouch]} {
+    lappend faults "spare $name is not dont_touch"
+  }
+}
+dict for {group count} $spare_groups_found {
+  if {$count != 37} {
+    lappend faults "spare group $group holds $count cells"
+  }
+}
+
 if {[llength $faults] > 0} {
   foreach fault $faults {
     puts "FAULT: $fault"

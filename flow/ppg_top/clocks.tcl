@@ -115,7 +115,8 @@ puts [format "clk_core delayed by %d root buffers: mean latency %.1f ps, clk_axi
 # REGISTER CLOCK OUTPUT
 # clk_axi_out leaves from the leaf net of the clk_axi register nearest its
 # port, behind a buffer of its own, so that the fabric sees the phase at
-# which the AXI registers are clocked rather than the mux output.
+# which the AXI registers are clocked rather than the mux output. A spare
+# flop is never that register, since a metal change may take it.
 set port [$block findBTerm clk_axi_out]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -124,6 +125,9 @@ set nearest ""
 set best 1e12
 foreach clock_pin [all_registers -clock clk_axi -clock_pins] {
   set register [$block findInst [get_full_name [get_cells -of_objects $clock_pin]]]
+  if {[string match spare_* [$register getName]]} {
+    continue
+  }
   lassign [$register getLocation] rx ry
   set distance [expr {abs($rx - $port_x) + abs($ry - $port_y)}]
   if {$distance < $best} {

@@ -126,6 +126,20 @@ check-bench-bad: $(ECO_SRC)/applied
 	echo 0 > ../bench.log.status
 	@sh scripts/verdict.sh --bad $(BAD)/bench.log
 
-check-bad-inputs: check-error-word-bad check-bench-bad
-.PHONY: check-error-word check-error-word-bad check-bench-bad
+# The patch script skips only free spare cells. With one spare inverter's input moved off its tie cell
+# in the released lane netlist, it must stop on that spare.
+check-spare-skip-bad: $(RELEASED)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
+	@mkdir -p $(BAD)
+	@sed -f tests/checks/eco_spare_in_use.sed $(RELEASED)/ppg_lane/final.v > $(BAD)/spare_released.v
+	@cmp -s $(RELEASED)/ppg_lane/final.v $(BAD)/spare_released.v && { echo "the bad input's edit did not apply"; exit 1; } || true
+	@python3 flow/eco_patch.py $(BAD)/spare_released.v $(BUILD)/ppg_lane/1_synth.v ppg_lane $(BAD)/spare_patch.tcl "scan_out*" \
+		$(SYNTH_LIBS) > $(BAD)/spare_patch.txt 2>&1; \
+	line=$$(grep -m1 'spare spare_g0_inv0 is in use' $(BAD)/spare_patch.txt); \
+	if [ -n "$$line" ]; then echo "$$line  FAIL"; echo "0 passed, 1 failed"; \
+	else echo "spare_g0_inv0: the patch script did not stop on it  pass"; echo "1 passed, 0 failed"; fi > $(BAD)/spare_skip.log; \
+	echo 0 > $(BAD)/spare_skip.log.status
+	@sh scripts/verdict.sh --bad $(BAD)/spare_skip.log
+
+check-bad-inputs: check-error-word-bad check-bench-bad check-spare-skip-bad
+.PHONY: check-error-word check-error-word-bad check-bench-bad check-spare-skip-bad
 endif

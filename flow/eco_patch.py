@@ -311,6 +311,69 @@ def ones(value):
     return bin(value).count("1")
 
 
+def free_spares(netlist):
+    """The released spare cells (spare_g<N>_*), each checked to be free: every
+    input of a gate and each flop's D on a tie cell of its group, no output
+    read but a flop's scan output on its way to the next scan input"""
+    groups = {}
+    for name in netlist.cells:
+        match = re.match(r"spare_g(\d+)_", name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+    loads = {}
+    for name, (master, pins) in netlist.cells.items():
+        for pin, net in pins.items():
+            if net and netlist.directions[master].get(pin) == "input":
+                loads.setdefault(net, []).append((name, pin))
+    for port, kind in netlist.ports.items():
+        if kind == "output":
+            loads.setdefault(port, []).append(("", port))
+
+    def scan_only(net):
+        stack, seen = [net], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for cell, pin in loads.get(current, []):
+                if cell == "" and pin.startswith("scan_out"):
+                    continue
+                master = netlist.cells[cell][0] if cell else ""
+                if pin == "SI" and master.startswith("SDF") or pin == "D" and cell.startswith("scan_lockup_"):
+                    continue
+                if re.match(r"(BUF|HB)", master) and pin == "A":
+                    stack.append(netlist.cells[cell][1].get("Y"))
+                    continue
+                return False
+        return True
+
+    spares = set()
+    for group, names in sorted(groups.items()):
+        ties = set()
+        for name in names:
+            master, pins = netlist.cells[name]
+            if master.startswith("TIE"):
+                ties.update(net for net in pins.values() if net)
+        for name in names:
+            master, pins = netlist.cells[name]
+            if master.startswith("TIE"):
+                readers = [cell for net in pins.values() if net for cell, _ in loads.get(net, [])]
+                if any(not cell.startswith(f"spare_g{group}_") for cell in readers):
+                    raise SystemExit(f"spare tie cell {name} drives a cell outside its group")
+                spares.add(name)
+                continue
+            flop = master.startswith("SDF")
+            for pin, net in pins.items():
+                direction = netlist.directions[master].get(pin)
+                if direction == "input" and not (flop and pin in ("SI", "SE", "CLK")) and net not in ties:
+                    raise SystemExit(f"spare {name} is in use: its pin {pin} is on {net}, not on a tie cell of its group")
+                if direction == "output" and net and loads.get(net) and not (flop and scan_only(net)):
+                    raise SystemExit(f"spare {name} is in use: its output {pin} drives {net}")
+            spares.add(name)
+    return spares
+
+
 def main():
     released_path, patched_path, top, out_path, excluded = sys.argv[1:6]
     library = read_library(sys.argv[6:])
@@ -387,8 +450,11 @@ def main():
                            if patched.is_register(name) and name not in released.cells)
     removed_registers = sorted(name for name in released.cells
                                if released.is_register(name) and name not in patched.cells)
-    # Lockup latches come with the scan chains, after synthesis
-    removed_registers = [name for name in removed_registers if not name.startswith("scan_lockup_")]
+    # Lockup latches come with the scan chains and spare cells with the
+    # layout, after synthesis. Only free spares are skipped.
+    spares = free_spares(released)
+    removed_registers = [name for name in removed_registers
+                         if not name.startswith("scan_lockup_") and name not in spares]
     if removed_registers:
         raise SystemExit(f"registers removed by the patch: {removed_registers}")
     new_ports = sorted(port for port in patched.ports if port not in released.ports)
@@ -545,6 +611,7 @@ def main():
         for name in new_registers:
             out.write(f"  {tcl(name)} {tcl(clock_peers[name][0])}\n")
         out.write("}\n")
+    print(f"released spare cells skipped {len(spares)}")
     print(f"cones decided by SAT {solved}")
     print(f"changed points {len(changed)}, gates {len(gates)}, new registers {len(new_registers)}, "
           f"new ports {len(new_ports)}, released nets taken {sum(1 for l in leaves.values() if l[0] == 'net')}, "

@@ -105,9 +105,9 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {size bu
 repair_timing -hold -hold_margin 2
 
 # Released cells may then take another threshold voltage of the same
-# footprint, which keeps their places and wires.
+# footprint, which keeps their places and wires. Spare cells keep theirs.
 foreach inst [$block getInsts] {
-  if {![dict exists $patch_cell [$inst getName]]} {
+  if {![dict exists $patch_cell [$inst getName]] && ![string match spare_* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }

@@ -213,6 +213,7 @@ foreach {point net} $eco_changed {
 
 # DEAD GATES
 # Gates that now drive nothing are removed, back through their inputs.
+# Spare cells drive nothing by design and stay.
 set removed {}
 while {[llength $left_nets] > 0} {
   set net [$block findNet [lindex $left_nets 0]]
@@ -236,7 +237,8 @@ while {[llength $left_nets] > 0} {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  if {[regexp {^(SDF|DFF|DLL|DHL|ICG|TIE)} [$master getName]] || [$master isBlock]} {
+  if {[regexp {^(SDF|DFF|DLL|DHL|ICG|TIE)} [$master getName]] || [$master isBlock]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set inputs {}

@@ -153,9 +153,22 @@ check-cells: $(CHECKS)/cells/ppg_lane.log $(CHECKS)/cells/ppg_top.log
 	@echo "cells, $(CHECK_LANE_DB) and $(CHECK_TOP_DB)"
 	@sh scripts/verdict.sh $^
 
+# FLOORPLAN AND SPARE CELLS
+# The floorplan check of the flow, on each level's final database, where it
+# also measures each spare flop's distance to its leaf buffer.
+$(CHECKS)/floorplan/%.log: FORCE
+	@mkdir -p $(@D)
+	@$(call check_layout,scripts/check_floorplan.tcl,$(call layout_env,$*) \
+		STAGE_IN=$(if $(filter ppg_lane,$*),$(CHECK_LANE_DB),$(CHECK_TOP_DB)),$@)
+
+check-floorplan: $(CHECKS)/floorplan/ppg_lane.log $(CHECKS)/floorplan/ppg_top.log
+	@echo "floorplan and spare cells, $(CHECK_LANE_DB) and $(CHECK_TOP_DB)"
+	@grep -h '^spares:' $^
+	@sh scripts/verdict.sh $^
+
 # ALL CHECKS
 # Each runs to its end, and the target fails if any of them failed.
-CHECK_TARGETS := check-scan check-reset check-flat-timing check-window check-clocks check-cells
+CHECK_TARGETS := check-scan check-reset check-flat-timing check-window check-clocks check-cells check-floorplan
 
 checks:
 	@$(MAKE) -k --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_TARGETS)
@@ -182,6 +195,8 @@ check-bad-inputs: $(CHECK_CELLS)
 	@sed -f tests/checks/south_pins_swapped.sed $(CHECK_TOP_DEF) > $(BAD)/south_pins.def
 	@python3 flow/south_pins.py $(BAD)/south_pins.def $(BAD)/south_pins.csv > $(BAD)/south_pins.log 2>&1; \
 		echo $$? > $(BAD)/south_pins.log.status
-	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log window_top.log clocks.log clocks_axi.log cells.log south_pins.log)
+	@$(call check_layout,scripts/check_floorplan.tcl,$(call layout_env,ppg_top) STAGE_IN=$(CHECK_TOP_DB) \
+		CHECK_EDIT=tests/checks/floorplan_far_spare_flop.tcl,$(BAD)/floorplan.log)
+	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log window_top.log clocks.log clocks_axi.log cells.log south_pins.log floorplan.log)
 
-.PHONY: checks check-bad-inputs window-reports $(CHECK_TARGETS)
+.PHONY: checks check-bad-inputs window-reports check-floorplan $(CHECK_TARGETS)

@@ -20,8 +20,12 @@ foreach lane {0 1 2 3} {
     create_generated_clock -name tx_fclk$lane -source [get_ports tx_wclk$lane] -divide_by 1 [get_ports tx_fclk$lane]
 
     # The lane's timing view gives tx_fclk an arc from each edge of tx_wclk. Keep only the unate sense
-    # there, so that each edge of tx_fclk follows the same edge of tx_wclk.
-    set_sense -type clock -positive -clocks [get_clocks tx_wclk$lane] [get_pins u_lane$lane/tx_fclk]
+    # there, so that each edge of tx_fclk follows the same edge of tx_wclk. Where the lane is linked as a
+    # netlist, its tx_fclk is a module pin behind the lane's own positive-unate clock gate, so the sense
+    # needs no constraint and none is set.
+    if {![get_property [get_cells u_lane$lane] is_hierarchical]} {
+        set_sense -type clock -positive -clocks [get_clocks tx_wclk$lane] [get_pins u_lane$lane/tx_fclk]
+    }
 }
 
 # UNCERTAINTY

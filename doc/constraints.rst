@@ -180,7 +180,12 @@ Exceptions
      - top, both modes
      - The lane's timing view gives ``tx_fclk`` an arc from each edge of
        ``tx_wclk``. The clock keeps only its own sense there, so each edge of
-       ``tx_fclkK`` follows the same edge of ``tx_wclkK``.
+       ``tx_fclkK`` follows the same edge of ``tx_wclkK``. The SDC sets it
+       only where ``u_laneK`` is a timing view. In the flat sessions of the
+       own checks the lane is a netlist, ``u_laneK/tx_fclk`` is a module pin,
+       and the clock reaches it through the lane's own clock gate and delay
+       cells, which are positive unate, so the sense needs no constraint
+       there and none is set.
 
 There is no false path or multicycle path inside one clock.
 

@@ -340,8 +340,9 @@ first_places [dict values $new_cells] {}
 # A new register joins a released leaf of the tree that clocks the released
 # register sharing its clock in the patched netlist: the leaf whose buffer
 # lies nearest and that has load to spare, up to the most flops that the
-# tree builder gave any leaf of that tree. A register more than 20 um from
-# that buffer moves next to it, and its data wires take the distance. A leaf
+# tree builder gave any leaf of that tree. A register more than 16 um from
+# that buffer moves next to it, so that it stays within 20 um once legal,
+# and its data wires take the distance. A leaf
 # buffer of its own, hung on a distant branch, added about 100 ps of branch
 # wire to the top's clk_axi tree, and a long leaf wire gave a synchronizer
 # flop a 167 ps clock slew. The register then goes into the scan chain right
@@ -394,6 +395,7 @@ foreach flop $flops {
 }
 
 set leaf_reach [expr {20 * $units}]
+set move_reach [expr {16 * $units}]
 set register_leaf [dict create]
 set chains_changed {}
 set registers_moved {}
@@ -425,7 +427,7 @@ foreach name $new_registers {
     error "no leaf of [$tree getName] has load to spare for $name"
   }
   lassign $nearest gap leaf buffer count
-  if {$gap > $leaf_reach} {
+  if {$gap > $move_reach} {
     $inst setLocation {*}[$buffer getLocation]
     lappend registers_moved "[$inst getName] [format %.1f [expr {$gap / double($units)}]] um to [$buffer getName]"
   }
@@ -512,10 +514,11 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
   set lockups 0
   set last ""
   while {1} {
-    # The next scan pin, behind any port or hold buffers on the way
+    # The next scan pin, behind any port, hold or repair buffers on the way,
+    # which a long scan wire of the 1.25 GHz top holds eight of
     set next ""
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && $next eq "" && [llength $frontier] > 0} {incr depth} {
+    for {set depth 0} {$depth < 32 && $next eq "" && [llength $frontier] > 0} {incr depth} {
       set buffered {}
       foreach candidate $frontier {
         foreach iterm [$candidate getITerms] {

@@ -1,1 +1,1 @@
-/spare_g0_inv0 (/,/;/s/\.A(spare_g0_low)/.A(scan_en)/
+/spare_g0_inv0 (/s/\.A(spare_g0_inv0_A)/.A(scan_en)/

@@ -427,6 +427,16 @@ readme-picture: $(BUILD)/ppg_top/reports/layout.png $(BUILD)/ppg_lane/reports/la
 	convert $(BUILD)/ppg_lane/reports/layout.png -resize 640x -colors 64 doc/images/ppg_lane.png
 .PHONY: readme-picture
 
+# SPARE PICTURES
+# Each level's final layout with its spare groups in red. The release 1.4 run record's pictures
+# (runs/images/20-spares-lane.png and 20-spares-top.png) are generated here and committed with this rule.
+$(BUILD)/%/reports/spares.png: $(BUILD)/%/final.def flow/spare_picture.py
+	$(STREAM_CMD) -rd def_file=$< -rd lefs="$(CELL_LEFS) $($*_MACRO_LEFS)" -rd image=$@ -r flow/spare_picture.py
+spare-pictures: $(BUILD)/ppg_lane/reports/spares.png $(BUILD)/ppg_top/reports/spares.png
+	cp $(BUILD)/ppg_lane/reports/spares.png runs/images/20-spares-lane.png
+	cp $(BUILD)/ppg_top/reports/spares.png runs/images/20-spares-top.png
+.PHONY: spare-pictures
+
 # SIGN-OFF
 # Every level to GDS, then sign-off on the lane, then on the top (which needs
 # the lane's run), then the own checks. One whole sign-off at a time. The

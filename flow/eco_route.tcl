@@ -114,12 +114,27 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence {vt_swap} -match_cell_footprint -skip_last_gasp
 global_route -end_incremental
 
+# Released cells keep their places. Repair on the 1.25 GHz top moved one
+# released buffer by two sites, so any such move is undone here, and every
+# released cell stays locked through legalization, also one that took
+# another threshold voltage of the same footprint.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && ![dict exists $patch_cell $name]
+      && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+    $inst setLocation {*}[lindex [dict get $before $name] 0]
+    incr restored
+  }
+}
+puts "ECO: $restored released cells put back in place"
 set repaired [changed_nets $before]
 if {[llength $repaired] > 0} {
   set unchanged {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
+        && ([lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] || ![dict exists $patch_cell $name])
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst

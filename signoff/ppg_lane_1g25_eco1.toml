@@ -124,9 +124,9 @@ except = ["cfg_error", "cfg_error_ack"]
 reason = "cfg_error and cfg_error_ack are the ECO's new pins, on the north edge beside cfg_update and cfg_ack"
 
 # ECO SIZE
-# The patch adds 15 cells (10 gates, 3 flops and 2 port buffers) and changes the pins of 31 nets. The
-# goals allow twice as many cells, for repair buffers, and twice the 31 nets, for the neighbours that the
-# router moves. No start cell may move.
+# The patch adds 15 cells (10 gates, 3 flops and 2 port buffers) and changes the pins of 30 nets, and the
+# repair of its nets changes 15 more. The goals allow twice as many cells, for repair buffers, and twice
+# the 45 nets, for the neighbours that the router moves. No start cell may move.
 [[goal]]
 figure = "cells_added"
 max = 30
@@ -137,4 +137,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 62
+max = 90

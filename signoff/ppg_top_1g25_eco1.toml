@@ -105,24 +105,22 @@ reason = "every access is a full 32-bit word, so the byte-address bits are ignor
 start = "build/1g25/ppg_top/final.def"
 keep = ["outline", "placement", "ports", "pins", "pin_order"]
 except = [
-  "u_axi._369_", "u_axi._376_", "u_axi._440_", "u_axi._438_", "u_regs._2866_", "u_regs._2980_",
-  "u_regs._3269_", "u_axi._437_", "u_regs._2839_", "u_regs._2865_", "u_regs._2979_", "u_regs._3266_",
-  "u_regs._3268_", "u_axi._436_", "u_regs._2818_", "u_regs._2828_", "u_regs._2838_", "u_regs._2864_",
-  "u_regs._2976_", "u_regs._2977_", "u_regs._3265_", "u_regs._3267_", "u_axi._435_", "rebuffer9307",
-  "u_regs._2800_", "u_regs._2805_", "u_regs._2813_", "u_regs._2817_", "u_regs._3262_",
+  "u_axi._367_", "u_axi._374_", "u_axi._435_", "u_axi._433_", "u_regs._2797_", "u_regs._2906_",
+  "u_regs._3176_", "u_axi._431_", "u_regs._2796_", "u_regs._2897_", "u_regs._2899_", "u_regs._3174_",
+  "u_axi._429_", "u_regs._2782_", "u_regs._2793_", "u_regs._2795_", "rebuffer9228", "u_regs._2773_",
+  "u_regs._2775_", "u_regs._2778_", "u_regs._2781_", "u_regs._3172_"
 ]
-reason = "the 29 gates and buffers fed only the old cones of the AXI read data bits 0 and 7, the response error flags and the lanes' error inputs, which the patch replaced; their list is the patch stage's report"
+reason = "the 22 gates and buffers fed only the old cones of the AXI read data bits 0 and 7, the response error flags and the lanes' error inputs, which the patch replaced; their list is the patch stage's report"
 
 # ECO SIZE
-# The patch adds 119 cells (107 gates and 12 flops) and changes the pins of 329 nets, and the repair of
-# its nets changes 160 more. Cells added may reach three times the patch, for repair buffers. Rerouting a
-# net moves its neighbours too: the router rerouted 1.9 times the nets that patch and repairs changed in
-# release 1.2, and 2.3 times in the 1.1667 GHz grade once the new synchronizers' data wires crossed from
-# the lanes to the register file, so nets rerouted may reach two and a half times the 489. No start cell
-# may move.
+# On the release 1.4 base the patch adds 157 cells (145 gates and 12 flops) and changes the pins of 450
+# nets, and the repair of its nets adds 101 cells and changes 284 more. Cells added may reach three times
+# the patch, for repair buffers. Rerouting a net moves its neighbours too: the router rerouted 2.0 times
+# the nets that patch and repairs changed, so nets rerouted may reach two and a half times the 734. No
+# start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 357
+max = 471
 
 [[goal]]
 figure = "cells_moved"
@@ -130,4 +128,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1222
+max = 1835

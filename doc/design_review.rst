@@ -11,7 +11,10 @@ change to report each lane's start word was reviewed by working cases
 through it (W1 to W5). That change was not made. After release 1.1 the
 functional ECO that adds bit error insertion (ECO1) was reviewed the same way
 (E1 to E5), and the plan was corrected for every case. After release 1.2 we
-found one more case in the ECO by reasoning about the crossing (E6).
+found one more case in the ECO by reasoning about the crossing (E6). Before
+release 1.4 the plan for spare cells and the first metal-only ECO was
+reviewed by working cases through it; its rows S1 to S4 are listed in their
+own section and are not the second review's S1 to S4.
 
 First review
 ------------
@@ -451,3 +454,80 @@ below.
        the error in word i - 1. ``make ECO=eco1 check-error-word`` passes 8 of
        8 on release 1.2.1's layouts and fails on its bad input.
 
+
+Spare cells and ECO2 (before release 1.4)
+-----------------------------------------
+
+One reviewer with no part in the plan read the requirements, the plan for
+spare cells (release 1.4) and for ECO2 (release 1.5) and the released
+scripts, and worked cases through them. Four faults were shown, and the plan
+was corrected for all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - On the new base the released ``final.v`` holds ``spare_*`` scan flops
+       that the patched netlist lacks. ``flow/eco_patch.py`` collects the
+       released registers missing from the patch, filters only the lockup
+       latches, and stops with "registers removed by the patch" at both
+       levels of both grades, so ECO1 cannot be rebuilt. Its dead-gate sweep
+       could take a spare gate for a dead one, and its kept-cone step
+       instantiates ``AND2x2``, which is no spare type.
+     - high
+     - Every ECO script skips released ``spare_*`` cells and their tie cells.
+       The patch script skips only free spares and stops on a spare whose
+       input has left its tie cell or whose output drives logic. The sweep
+       leaves ``spare_*`` cells alone, and repair after the patch keeps their
+       masters. ECO2 may instantiate only spare types.
+     - Fixed in the plan and the scripts. The ECO1 rebuild of release 1.4 at
+       both levels of both grades, with ``[frozen]`` placement, and
+       ``make ECO=eco1 check-spare-skip-bad``, which moves one spare
+       inverter's input off its tie cell and sees the patch script stop.
+   * - S2
+     - All ``clk_axi`` leaf buffers of the top lie in the register file,
+       x = 264 to 372 um. A group over lane 0 at x = 63 um is about 200 um
+       away, and release 1.2 showed that 130 to 190 um of branch wire added
+       62 ps with a 200 ps slew. A spare near x = 224 um could also become
+       the source of ``clk_axi_out``.
+     - high
+     - Only the register file's groups take ``clk_axi`` flops, the others
+       ``clk_core`` flops. Every spare flop lies within 20 um of its leaf
+       buffer, and the clock script never picks a spare as the source of
+       ``clk_axi_out``.
+     - Fixed in the plan and the flow. The floorplan check
+       (``make check-floorplan``) measures each spare flop's distance to its
+       leaf buffer on the final database and fails on its bad input, which
+       moves one ``clk_axi`` spare flop 30 um. ``make check-clocks`` passes on
+       release 1.4.
+   * - S3
+     - Every ``axi_rdata`` bit also carries the staging words from
+       ``clk_core`` in one ``clk_core`` period. ECO1's read paths had
+       +44.9 ps (bit 0 at 857 ps) and +13.8 ps (bit 7 at 800 ps), while one
+       spare ``NAND2xp5`` costs 48.5 to 76 ps and an ``XOR2xp5`` 71 to 108 ps
+       at SS with no resizing. The plan also put the marker in the wrong
+       unit.
+     - high at 800 ps, medium at 857 ps
+     - The register, bit and join point of ECO2's field are chosen from both
+       ECO1 tops' timing, past every staging path or where the SS slack at
+       800 ps covers one spare gate and its wire. The marker is made in the
+       pattern store.
+     - Fixed in the plan. ECO2 is not made in release 1.4, so this row has
+       no test yet. Its cover is ECO2's sign-off timing and path report.
+   * - S4
+     - ``signoff/ppg_top_eco1.toml`` excepts three repair buffers of the old
+       base by name (one in the 1.25 GHz file). With spares placed before
+       repair, the new base's repair buffers get other names, the sweep
+       removes unlisted ones, and ``[frozen]`` placement fails on both ECO1
+       tops.
+     - low
+     - The ``[frozen]`` exceptions are taken again from the patch stage's
+       report of removed cells on the release 1.4 base.
+     - Fixed in the configurations. ``[frozen]`` on the four ECO1 levels in
+       the release 1.4 run.

@@ -383,6 +383,75 @@ pattern must allow words i - 1, i and i + 1 for a request made in mid-run,
 as the interface specification states, or make its request before the run's
 start, which puts the error in ``w_0`` exactly.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 both levels of both grades carry groups of spare cells in
+their base layers, so that a later fix can be made in metal alone. Each
+group is one cluster of two rows, about 5 x 0.54 um, with the cells below,
+all RVT. Every gate input and each flop's D is held by a tie cell of its own
+that stands beside the gate, and every output is open. A group thus holds
+13 cells and 24 tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Type
+     - Input ties
+   * - 2 scan flops
+     - ``SDFHx1``
+     - D low
+   * - 2 NAND2, 2 NOR2, 2 inverters
+     - ``NAND2xp5``, ``NOR2xp33``, ``INVx1``
+     - low
+   * - 1 AOI22, 1 OAI22, 1 XOR2
+     - ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``
+     - high
+   * - 1 buffer, 1 hold buffer
+     - ``BUFx2``, ``HB1xp67``
+     - high
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Flop clocks
+   * - ``ppg_lane``
+     - 7
+     - four in a row at y = 18 um, three near the north edge at y = 56 um,
+       clear of the output rows and the north port buffers
+     - ``tx_wclk`` in the southern row, ``clk_core`` in the northern
+   * - ``ppg_top``
+     - 10
+     - four in the strip between the lanes and the SRAMs, one north of the
+       SRAMs, three in the register file (x = 264 to 372 um) and two beside
+       the pattern store's marker and read registers (x = 380 to 440 um)
+     - ``clk_axi`` in the register file's groups, ``clk_core`` elsewhere
+
+The lane's count is what its utilization allows: the cell script must read
+62% rounded, and an eighth group took it past 62.4%.
+
+Every spare is named ``spare_g<N>_<cell>``, and its tie cells
+``spare_g<N>_<cell>_tie<pin>`` (for example ``spare_g3_aoi_tieB1``), so a
+script finds a group by its prefix. The spare flops are scan flops on the
+clock trees and in the scan chains like every other register: each sits on
+a leaf of its clock within 20 um of the leaf buffer, and the chain lengths
+above include them. None of them drives ``clk_axi_out``.
+
+An ECO finds a free spare by name, disconnects the tie cell from the input
+it needs and connects the input to its new net, and connects the output.
+The tie cell is left in place without a load. Spare cells and tie cells are
+placed and fixed (``FIXED`` in the DEF) and kept ``dont_touch``, as are the
+tie nets, so the ECO must lift that mark on the cells and nets that it
+changes. The scan flops take a new D and their ``QN``. Their scan input and
+output stay in the chain, so a spare flop used as a register keeps the chain
+whole. The project's ECO scripts skip every free spare: ``flow/eco_patch.py``
+stops where a cell named ``spare_*`` has an input off its tie cell or an
+output that drives logic.
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -431,8 +431,9 @@ that stands beside the gate, and every output is open. A group thus holds
        the pattern store's marker and read registers (x = 380 to 440 um)
      - ``clk_axi`` in the register file's groups, ``clk_core`` elsewhere
 
-The lane's count is what its utilization allows: the cell script must read
-62% rounded, and an eighth group took it past 62.4%.
+The lane's count is what its utilization allows, since the cell script
+must read 62% rounded (at most 62.4%). With eight groups the lane read
+62.41%, at the bound, so seven are placed.
 
 Every spare is named ``spare_g<N>_<cell>``, and its tie cells
 ``spare_g<N>_<cell>_tie<pin>`` (for example ``spare_g3_aoi_tieB1``), so a

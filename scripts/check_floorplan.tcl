@@ -81,13 +81,17 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "utilization %.1f%% of %.0f um2" $utilization $core_area]
 if {$design eq "ppg_lane"} {
   # 62% with clock, hold and repair buffers, so no more before the tree,
-  # and 62% rounded (62.4%) once the tree is built
+  # and 62% rounded (62.4%) once the tree is built. An ECO adds its cells to
+  # that base, and its level gives the limit it is held to.
   set limit 62.0
   foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]]} {
       set limit 62.4
       break
     }
+  }
+  if {[info exists ::env(CHECK_UTILIZATION_LIMIT)] && $::env(CHECK_UTILIZATION_LIMIT) ne ""} {
+    set limit $::env(CHECK_UTILIZATION_LIMIT)
   }
   set rounded [expr {round($utilization * 10) / 10.0}]
   expect {$rounded <= $limit && $utilization >= 50.0} [format "lane utilization %.1f%% is outside 50 to %.1f%%" $utilization $limit]

@@ -12,21 +12,35 @@ handoff_source = $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC))
 handoff_sdc = $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
 handoff_sdcs = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_VIEWS),\
 	$(call handoff_sdc,$(level),$(mode),$(view)))))
-handoff_view_libs = $(if $(filter slow,$(2)),$(CELL_LIBS) $($(1)_MACRO_LIBS),$(if $(filter fast,$(2)),\
-	$(FAST_CELL_LIBS) $($(1)_FAST_MACRO_LIBS),$(call corner_libs,TT) $($(1)_TYPICAL_MACRO_LIBS)))
+handoff_view_libs = $(call gate_libs,$(if $(filter slow,$(2)),$(CELL_LIBS) $($(1)_MACRO_LIBS),$(if $(filter fast,$(2)),\
+	$(FAST_CELL_LIBS) $($(1)_FAST_MACRO_LIBS),$(call corner_libs,TT) $($(1)_TYPICAL_MACRO_LIBS))))
+
+# CLOCK GATES
+# The kit's clock gates pass the clock only under their enable condition,
+# which scan enable holds false in shift mode, so a session with the kit's
+# views leaves the registers behind a gate without a clock. Sign-off times
+# through the gates. Both sessions below therefore read copies of the
+# sequential views whose gate clock arcs carry no condition
+# (flow/gate_arcs.awk), and chip integration must time shift mode so too.
+GATE_LIB_DIR := $(BUILD)/gate_libs
+gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib flow/gate_arcs.awk
+	@mkdir -p $(@D)
+	@awk -f flow/gate_arcs.awk $< > $@
 
 # Each file is written in a session of one corner with that corner's view
-# parasitics, as sign-off times the level.
+# parasitics, as sign-off times the level, in OpenROAD from the final DEF as
+# sign-off reads it.
 # $(call handoff_sdc_rule,LEVEL,MODE,VIEW)
 define handoff_sdc_rule
-$(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1)_$(3).spef $(call handoff_source,$(1),$(2)) \
-		$(if $(filter func,$(2)),$(call sdc_files,$(1))) flow/handoff_sdc.tcl
+$(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/views/$(1)_$(3).spef $(call handoff_source,$(1),$(2)) \
+		$(if $(filter func,$(2)),$(call sdc_files,$(1))) $(call handoff_view_libs,$(1),$(3)) flow/handoff_sdc.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "$(1): hand-off SDC of $(2) at $(3), $$@"
-	@$$(call layout_env,$(1)) SDC_FILE=$(call handoff_source,$(1),$(2)) VIEW=$(3) \
-		CELL_LIBS="$(call handoff_view_libs,$(1),$(3))" MACRO_LIBS= \
-		STAGE_IN=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/views/$(1)_$(3).spef HANDOFF_SDC=$$@ \
-		$(LAYOUT_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(3).write.log 2>&1 \
+	@DESIGN=$(1) SDC_FILE=$(call handoff_source,$(1),$(2)) VIEW=$(3) \
+		CELL_LIBS="$(call handoff_view_libs,$(1),$(3))" TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $($(1)_MACRO_LEFS)" \
+		DEF_FILE=$(BUILD)/$(1)/final.def SPEF=$(BUILD)/$(1)/views/$(1)_$(3).spef HANDOFF_SDC=$$@ \
+		$(EXTRACT_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(3).write.log 2>&1 \
 		|| { tail -20 $(HANDOFF_LOGS)/$(1).$(2).$(3).write.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_VIEWS),\
@@ -69,7 +83,7 @@ handoff_spef = $(if $(filter signoff,$(HANDOFF_PARASITICS)),$(call signoff_spef,
 handoff_settings = CHECK_DESIGN=$(call handoff_level,$(1)) CHECK_MODE=$(call handoff_mode,$(1)) \
 	CHECK_CORNER=$(call handoff_corner,$(1)) \
 	CHECK_KINDS="setup hold" \
-	CHECK_LIBS="$(call corner_libs,$(call handoff_corner,$(1))) $(SRAM_LIB) \
+	CHECK_LIBS="$(call gate_libs,$(call corner_libs,$(call handoff_corner,$(1)))) $(SRAM_LIB) \
 	$(if $(filter ppg_top,$(call handoff_level,$(1))),$(BUILD)/ppg_lane/views/ppg_lane_$(call handoff_view,$(1)).lib)" \
 	CHECK_NETLIST=$(BUILD)/$(call handoff_level,$(1))/final.v \
 	CHECK_SPEF=$(call handoff_spef,$(1)) \
@@ -81,7 +95,7 @@ handoff_run_sdc = $(call handoff_sdc,$(call handoff_level,$(1)),$(call handoff_m
 
 # $(call handoff_run_rule,RUN)
 define handoff_run_rule
-$(HANDOFF_LOGS)/$(1).log: $(call handoff_run_sdc,$(1)) FORCE
+$(HANDOFF_LOGS)/$(1).log: $(call handoff_run_sdc,$(1)) $(call gate_libs,$(call corner_libs,$(call handoff_corner,$(1)))) FORCE
 	@mkdir -p $$(@D)
 	@$$(call handoff_timing,$$(call handoff_settings,$(1),$(call handoff_run_sdc,$(1)),$$(call handoff_report,$(1))) \
 		CHECK_HELD_SDC=$(HANDOFF_LOGS)/$(1).held.sdc,$$@)

@@ -462,11 +462,11 @@ command's own Tcl file, which they source, so they cannot be read outside this
 project. The delivered SDC carries the budgets as plain constraints instead.
 
 ``make handoff-sdc`` writes one SDC for each level, mode and corner
-(``LEVEL.MODE.CORNER.sdc``, with ``slow``, ``typical`` and ``fast``) from a
-timing session on the level's final database after the clock tree
-(``flow/handoff_sdc.tcl``). Each session loads one corner's libraries and
-the delivered SPEF, reads the project's SDC and writes back what the timer
-holds:
+(``LEVEL.MODE.CORNER.sdc``, with ``slow``, ``typical`` and ``fast``) from an
+OpenROAD timing session on the level's final DEF after the clock tree
+(``flow/handoff_sdc.tcl``), the way sign-off reads the layout. Each session
+loads one corner's libraries and the delivered SPEF, reads the project's SDC
+and writes back what the timer holds:
 
 * A budget that follows the clock tree becomes a ``set_input_delay`` or
   ``set_output_delay`` with ``-reference_pin``. The pin is the clock pin of
@@ -483,7 +483,18 @@ holds:
   exception are kept as the project's SDC sets them.
 
 The file holds no Tcl procedure and reads no other file. Its first lines name
-the SDC, the database and the SPEF that it was written from.
+the SDC, the DEF and the SPEF that it was written from.
+
+The kit's clock gates (``ICGx*``) pass the clock only under their enable
+condition, and in shift mode the case analysis on ``scan_en`` leaves that
+condition false, so a session with the kit's views gives the registers behind
+a gate (the seed jump engine's) no clock. Sign-off times through the gates.
+The writing and the checking sessions therefore read copies of the kit's
+sequential views whose gate clock arcs carry no condition, made by
+``flow/gate_arcs.awk``, and chip integration must time shift mode the same
+way. In the release 1.4 run the top's shift-mode reference pin at FF was such
+a register, and a session with the kit's views put the top's shift FF hold
+2.35 ps off sign-off.
 
 The delivered SPEF is extracted from the final DEF by OpenROAD with the
 kit's rules and via resistances, as sign-off extracts it, and equals
@@ -493,7 +504,7 @@ extraction, from which the timing views are written, read the top's setup
 
 ``make check-handoff-sdc`` reads each delivered SDC in a clean OpenSTA
 session with only the hand-off views: the level's netlist, the kit's Liberty
-of the corner with the SRAM's (at the top also the lane's timing view of the
+of the corner (with the gate arcs as above) with the SRAM's (at the top also the lane's timing view of the
 corner) and the level's SPEF, one corner a session. A run fails if the SDC
 reads another file, if it stops with an error, if any of its queries finds
 nothing, if the constraints that the session holds differ from those that

@@ -87,16 +87,21 @@ mode. There are 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``:
      - Length
    * - 0 to 3
      - top
-     - 1,002 each
+     - 1,007 each
    * - 4 + 4K
      - lane K, ``clk_core``
-     - 978
-   * - 5 + 4K to 7 + 4K
+     - 984
+   * - 5 + 4K
      - lane K, ``tx_wclk``
-     - 1,632 each
+     - 1,634
+   * - 6 + 4K, 7 + 4K
+     - lane K, ``tx_wclk``
+     - 1,635 each
 
-The lengths are those of the scan stitching in the first layouts. A shift of
-the longest chain takes about 16.3 us at 100 MHz. The asynchronous flops of
+The lengths are those of release 1.4 in both grades, with the spare flops
+(releases 1.0 to 1.3: 1,002, 978 and 3 x 1,632). The ECO1 levels add their
+new registers to these chains. A shift of the longest chain takes about
+16.4 us at 100 MHz. The asynchronous flops of
 the reset synchronizers are not on any chain.
 
 DAC interface
@@ -593,3 +598,22 @@ SDC (run record "Releases 1.2.1 and 1.3"). The released levels of both grades
 are those of release 1.1, byte for byte. Known limitations are those of
 release 1.1, and the word i - 1, which rests on the ECO layouts' arrivals at
 SS and FF.
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to the base of both levels in both grades (see
+"Spare cells") and rebuilds the ECO1 levels on that base with the same
+patches, so the four tops that integration may take all carry spares. The
+outlines, pins, pin order, ports, macro places, power grid and clock plan are
+those of release 1.3, and so are the RTL and the constraints but for the
+``set_sense`` on the lanes' ``tx_fclk``, which now applies only where a lane
+is a timing view. The layouts themselves are new, so every view must be
+taken again from ``handoff/``, ``handoff/1g25/``, ``handoff/eco1/`` and
+``handoff/1g25/eco1/`` and the release's build. The delivered SDC are now
+written the way sign-off reads the layout (see "Hand-off constraints"). From
+one clean checkout of commit 851caec, ``make signoff`` and ``make GRADE=1g25
+signoff`` gave SIGNOFF PASS at all eight levels (run record "Release 1.4:
+spare cells in the base"). Known limitations are those of release 1.3, and a
+spare flop of the 1.25 GHz tops 20.8 um from its leaf buffer, 0.8 um over
+the bound that the project set itself.

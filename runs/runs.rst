@@ -305,3 +305,75 @@ the cell area in um2.
      - 0
      - 0
      - 43,568
+   * - Release 1.4, spare cells, 1.1667 GHz grade, 851caec (20)
+     - lane
+     - GDS, whole sign-off PASS, release bars PASS
+     - +34.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,764
+   * - Release 1.4, spare cells, 1.1667 GHz grade, 851caec (20)
+     - top
+     - GDS, whole sign-off PASS, release bars PASS
+     - +0.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,494
+   * - Release 1.4, spare cells, 1.1667 GHz grade, 851caec (20)
+     - lane ECO
+     - GDS, whole sign-off PASS, release bars PASS
+     - +33.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,766
+   * - Release 1.4, spare cells, 1.1667 GHz grade, 851caec (20)
+     - top ECO
+     - GDS, whole sign-off PASS, release bars PASS
+     - +12.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,524
+   * - Release 1.4, spare cells, 1.25 GHz grade, 851caec (20)
+     - lane
+     - GDS, whole sign-off PASS, release bars PASS
+     - +28.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,758
+   * - Release 1.4, spare cells, 1.25 GHz grade, 851caec (20)
+     - top
+     - GDS, whole sign-off PASS, release bars PASS
+     - +7.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,720
+   * - Release 1.4, spare cells, 1.25 GHz grade, 851caec (20)
+     - lane ECO
+     - GDS, whole sign-off PASS, release bars PASS
+     - +28.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,760
+   * - Release 1.4, spare cells, 1.25 GHz grade, 851caec (20)
+     - top ECO
+     - GDS, whole sign-off PASS, release bars still running when recorded
+     - +7.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,745

@@ -47,8 +47,8 @@ hand-offs were run again on the same build.
      - 54 min, beside the sign-offs
    * - ``signoff run signoff/LEVEL.toml --release``, each with its own
        ``--out``
-     - Sign-off's release bars passed at ``ppg_lane`` (28), ``ppg_top`` (30), ``ppg_lane_eco1`` (29), ``ppg_top_eco1`` (31), ``ppg_lane_1g25`` (28), ``ppg_top_1g25`` (30), ``ppg_lane_1g25_eco1`` (29); the run of ``ppg_top_1g25_eco1`` had not ended when this was written.
-     - 122 min
+     - SIGNOFF PASS at all eight levels: ``ppg_lane`` (28), ``ppg_top`` (30), ``ppg_lane_eco1`` (29), ``ppg_top_eco1`` (31), ``ppg_lane_1g25`` (28), ``ppg_top_1g25`` (30), ``ppg_lane_1g25_eco1`` (29), ``ppg_top_1g25_eco1`` (31) checks, ``record`` passing against the rows just written
+     - 139 min
 
 Spare cells
 -----------

@@ -370,7 +370,7 @@ the cell area in um2.
      - 4,760
    * - Release 1.4, spare cells, 1.25 GHz grade, 851caec (20)
      - top ECO
-     - GDS, whole sign-off PASS, release bars still running when recorded
+     - GDS, whole sign-off PASS, release bars PASS
      - +7.3
      - 0
      - +9.9

@@ -21,4 +21,6 @@ puts "output row: [llength $row_pins] clock pins on $row_net"
 # its root against the row's own insertion delay. The row keeps to 20 ps,
 # which the data window needs, and the rest of the lane to the same bound.
 clock_tree_synthesis -clk_nets [list $row_net] -max_skew 20 -buf_list $clock_buffers
-clock_tree_synthesis -clk_nets {clk_core tx_wclk} -max_skew 20 -buf_list $clock_buffers
+clock_tree_synthesis -clk_nets {clk_core tx_wclk} -max_skew 20 -buf_list $clock_buffers \
+  -sink_clustering_size 48 -sink_clustering_max_diameter 25 \
+  -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L

@@ -214,7 +214,7 @@ $(BUILD)/$(1)/stamps/8_repair: $(BUILD)/$(1)/7_scan_stitch.odb $(FLOW_COMMON) fl
 $(BUILD)/$(1)/8_repair.odb: $(BUILD)/$(1)/stamps/8_repair
 	$$(call layout_stage,$(1),8_repair,7_scan_stitch.odb,repair)
 
-$(BUILD)/$(1)/stamps/9_cts: $(BUILD)/$(1)/8_repair.odb $(FLOW_COMMON) flow/cts.tcl flow/$(1)/clocks.tcl $(call sdc_files,$(1)) FORCE
+$(BUILD)/$(1)/stamps/9_cts: $(BUILD)/$(1)/8_repair.odb $(FLOW_COMMON) flow/cts.tcl flow/spare_clocks.tcl flow/$(1)/clocks.tcl $(call sdc_files,$(1)) FORCE
 	$$(call stamp,$$(call layout_settings,$(1)))
 $(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/stamps/9_cts
 	$$(call layout_stage,$(1),9_cts,8_repair.odb,cts)

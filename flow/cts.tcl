@@ -25,6 +25,7 @@ foreach name $kept {
     $inst setDoNotTouch 1
   }
 }
+source $::env(FLOW_DIR)/spare_clocks.tcl
 detailed_placement
 check_placement
 

@@ -156,9 +156,9 @@ check-cells: $(CHECKS)/cells/ppg_lane.log $(CHECKS)/cells/ppg_top.log
 # FLOORPLAN AND SPARE CELLS
 # The floorplan check of the flow, on each level's final database, where it
 # also measures each spare flop's distance to its leaf buffer. The released
-# lane must read 62% rounded (at most 62.4%). An ECO lane adds its cells to
+# lane may fill at most 62.40% of its core. An ECO lane adds its cells to
 # that base and is held to the cell script's band, 62% +/- 1.
-CHECK_UTILIZATION_LIMIT := $(if $(ECO),63.0)
+CHECK_UTILIZATION_LIMIT := $(if $(ECO),63.00)
 $(CHECKS)/floorplan/%.log: FORCE
 	@mkdir -p $(@D)
 	@$(call check_layout,scripts/check_floorplan.tcl,$(call layout_env,$*) CHECK_UTILIZATION_LIMIT=$(CHECK_UTILIZATION_LIMIT) \

@@ -60,7 +60,7 @@ if {$cells == 0 || $core_area <= 0} {
 
 if {$design eq "ppg_lane"} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  set text [format "%s utilization %.1f%% (%.0f of %.0f um2), target %.0f%% +/- %.0f" $design $utilization \
+  set text [format "%s utilization %.2f%% (%.1f of %.1f um2), target %.0f%% +/- %.0f" $design $utilization \
     $cell_area $core_area $utilization_target $utilization_band]
   if {abs($utilization - $utilization_target) <= $utilization_band} {
     puts "$text  pass"

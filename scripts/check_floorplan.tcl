@@ -78,23 +78,23 @@ foreach inst $macros {
   set core_area [expr {$core_area - [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-puts [format "utilization %.1f%% of %.0f um2" $utilization $core_area]
+puts [format "utilization %.2f%% of %.0f um2" $utilization $core_area]
 if {$design eq "ppg_lane"} {
   # 62% with clock, hold and repair buffers, so no more before the tree,
-  # and 62% rounded (62.4%) once the tree is built. An ECO adds its cells to
+  # and 62.40% at most once the tree is built. An ECO adds its cells to
   # that base, and its level gives the limit it is held to.
-  set limit 62.0
+  set limit 62.00
   foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]]} {
-      set limit 62.4
+      set limit 62.40
       break
     }
   }
   if {[info exists ::env(CHECK_UTILIZATION_LIMIT)] && $::env(CHECK_UTILIZATION_LIMIT) ne ""} {
     set limit $::env(CHECK_UTILIZATION_LIMIT)
   }
-  set rounded [expr {round($utilization * 10) / 10.0}]
-  expect {$rounded <= $limit && $utilization >= 50.0} [format "lane utilization %.1f%% is outside 50 to %.1f%%" $utilization $limit]
+  set rounded [expr {round($utilization * 100) / 100.0}]
+  expect {$rounded <= $limit && $utilization >= 50.0} [format "lane utilization %.2f%% is outside 50 to %.2f%%" $utilization $limit]
 }
 set halo [expr {round(1.08 * $units)}]
 foreach macro $macros {

@@ -593,6 +593,17 @@ clock mux ahead of its tree. The trees are built as follows:
 * In the lane, the output row and the ``tx_fclk`` gate hang on a buffer of
   their own in the middle of the row. Their sub-tree is built first with a
   20 ps skew bound, and ``clk_core`` and ``tx_wclk`` are built after it.
+* The lane's ``clk_core`` and ``tx_wclk`` trees have a set structure. Their
+  4,236 ``tx_wclk`` flops spread over the whole 125 x 62 um core, so leaf
+  clusters of 48 sinks at most and 25 um across give about 90 leaves, each
+  driving under 36 ps of slew at its flops, and three levels of BUFx16f
+  above them reach every leaf. Left to choose, the tree builder switched
+  between leaves of BUFx8 and BUFx12f and between two- and four-way roots
+  with small changes in the placement. Fourteen spare flops once gave 40
+  leaves a fifth level and moved the tree 28 ps later.
+* After the trees every spare flop joins the leaf of its own tree whose
+  buffer lies nearest. Where its clock's registers are sparse the tree
+  builder can cluster it with registers over 20 um away.
 * In the top, the ``clk_core`` tree is balanced to each lane's ``clk_core``
   latency taken from the routed lane's timing view.
 * The divider takes ``clk_core`` at the root, ahead of the tree. The rest of

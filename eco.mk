@@ -88,12 +88,14 @@ eco-picture: $(BUILD)/ppg_lane/reports/eco_cells.png
 
 # PATHS THROUGH THE NEW LOGIC
 # The worst setup and hold path through the ECO's cells at SS and FF, timed
-# flat across the levels as the own flat timing check times them
+# flat across the levels as the own flat timing check times them, and the
+# read-back paths into axi_rdata through them
 ECO_CELL_PATTERNS := $(ECO)_* u_error.* u_regs.error_request* u_regs.u_error_ack_sync.*
 $(CHECKS)/eco/paths_%.txt: $(CHECK_CELLS) FORCE
 	@mkdir -p $(@D)
 	@$(call check_layout,scripts/eco_paths.tcl,$(call timing_settings,ppg_top.func.$*) ECO_CELLS="$(ECO_CELL_PATTERNS)",$@)
-	@head -1 $@
+	@grep -e 'ECO cells' -e '^read-back' -e 'FAIL$$' $@ || echo "$@: no result"
+	@exit $$(cat $@.status)
 eco-paths: $(CHECKS)/eco/paths_slow.txt $(CHECKS)/eco/paths_fast.txt
 .PHONY: eco-paths
 # ERROR WORD

@@ -133,24 +133,35 @@ def normal(name):
 
 
 # Every leaf gets the same random bits in both netlists, from its name and
-# the round. Sixteen rounds of 4096 patterns find a change that only one
-# address of a register map shows.
-WIDTH = 4096
+# the round. Sixteen rounds of 4096 even patterns find a change that only one
+# address of a register map shows. Each round adds 1024 patterns in which a
+# leaf is one with probability 1/16 and 1024 with 15/16, so that a wide OR or
+# AND, such as a seed's zero test, toggles and its released net can be taken.
+EVEN = 4096
+BIASED = 1024
+WIDTH = EVEN + 2 * BIASED
 ROUNDS = 16
 MASK = (1 << WIDTH) - 1
 current_round = [0]
+
+
+def random_bits(seed, count):
+    bits = b""
+    block = 0
+    while len(bits) * 8 < count:
+        bits += hashlib.sha256(seed + block.to_bytes(4, "little")).digest()
+        block += 1
+    return int.from_bytes(bits, "little") & ((1 << count) - 1)
 
 
 def leaf_bits(leaf):
     if leaf[0] == "const":
         return MASK if leaf[1] == "1'b1" else 0
     seed = repr((current_round[0], leaf)).encode()
-    bits = b""
-    block = 0
-    while len(bits) * 8 < WIDTH:
-        bits += hashlib.sha256(seed + block.to_bytes(4, "little")).digest()
-        block += 1
-    return int.from_bytes(bits, "little") & MASK
+    draws = [random_bits(seed + bytes([draw]), BIASED) for draw in range(1, 9)]
+    sparse = draws[0] & draws[1] & draws[2] & draws[3]
+    dense = draws[4] | draws[5] | draws[6] | draws[7]
+    return random_bits(seed, EVEN) | sparse << EVEN | dense << (EVEN + BIASED)
 
 
 class Netlist:

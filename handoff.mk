@@ -16,12 +16,14 @@ handoff_view_libs = $(call gate_libs,$(if $(filter slow,$(2)),$(CELL_LIBS) $($(1
 	$(FAST_CELL_LIBS) $($(1)_FAST_MACRO_LIBS),$(call corner_libs,TT) $($(1)_TYPICAL_MACRO_LIBS))))
 
 # CLOCK GATES
-# The kit's clock gates pass the clock only under their enable condition,
-# which scan enable holds false in shift mode, so a session with the kit's
-# views leaves the registers behind a gate without a clock. Sign-off times
-# through the gates. Both sessions below therefore read copies of the
-# sequential views whose gate clock arcs carry no condition
-# (flow/gate_arcs.awk), and chip integration must time shift mode so too.
+# In the kit's clock gates only an unconditional arc carries the rising
+# edge, beside a falling arc under "(ENA) + (!ENA * SE)". The timer drops
+# the unconditional arc once a constant makes that condition true, as
+# scan_mode does at SE in shift mode, so the registers behind the gate get
+# no rising edge. Sign-off times through the gates. Both sessions below
+# therefore read copies of the sequential views whose conditional arc
+# carries no condition (flow/gate_arcs.awk), and chip integration must time
+# shift mode so too.
 GATE_LIB_DIR := $(BUILD)/gate_libs
 gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
 $(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib flow/gate_arcs.awk
@@ -53,7 +55,8 @@ handoff-sdc: $(handoff_sdcs)
 # the level's netlist, the corner's Liberty (at the top with the lane's
 # timing view) and SPEF, and the delivered SDC of the corner. Its worst
 # setup and hold slacks must equal sign-off's figures of the same mode and
-# corner within 1 ps, at SS, TT and FF.
+# corner within 1 ps, at SS, TT and FF, and only a clock's output port may
+# end no timed path.
 
 # The sessions run in OpenSTA. The router's timer gives no reconvergence
 # credit for a clock port's driver and wire (2.2 ps of the window at the
@@ -109,11 +112,16 @@ check-handoff-sdc: $(addprefix $(HANDOFF_LOGS)/,$(addsuffix .log,$(HANDOFF_RUNS)
 # BAD INPUTS
 # The check must fail on the project's own SDC, which reads the sign-off
 # procedures, on a delivered SDC with one output budget of the window moved
-# by 5 ps, and on a sign-off report without the figure.
+# by 5 ps, on a sign-off report without the figure, and on the top's shift
+# mode at SS with the kit's own sequential views, whose worst slacks still
+# equal sign-off's.
 HANDOFF_BAD := $(HANDOFF_LOGS)/bad
 HANDOFF_BAD_RUN := ppg_lane.func.SS
+HANDOFF_KIT_RUN := ppg_top.shift.SS
+kit_libs = $(subst $(GATE_LIB_DIR)/,$(LIB_DIR)/,$(1))
 
-check-handoff-sdc-bad: $(call handoff_sdc,ppg_lane,func,slow)
+check-handoff-sdc-bad: $(call handoff_sdc,ppg_lane,func,slow) $(call handoff_run_sdc,$(HANDOFF_KIT_RUN)) \
+		$(call gate_libs,$(call corner_libs,SS))
 	@mkdir -p $(HANDOFF_BAD)
 	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(ppg_lane_SDC),$(call handoff_report,$(HANDOFF_BAD_RUN))) \
 		CHECK_HELD_SDC=$(HANDOFF_BAD)/sourced.held.sdc,$(HANDOFF_BAD)/sourced.log)
@@ -123,6 +131,8 @@ check-handoff-sdc-bad: $(call handoff_sdc,ppg_lane,func,slow)
 	@sed -f tests/checks/handoff_figure_missing.sed $(call handoff_report,$(HANDOFF_BAD_RUN)) > $(HANDOFF_BAD)/report.json
 	@$(call handoff_timing,$(call handoff_settings,$(HANDOFF_BAD_RUN),$(call handoff_sdc,ppg_lane,func,slow),$(HANDOFF_BAD)/report.json) \
 		CHECK_HELD_SDC=$(HANDOFF_BAD)/figure_missing.held.sdc,$(HANDOFF_BAD)/figure_missing.log)
-	@sh scripts/verdict.sh --bad $(addprefix $(HANDOFF_BAD)/,sourced.log window_budget.log figure_missing.log)
+	@$(call handoff_timing,$(call kit_libs,$(call handoff_settings,$(HANDOFF_KIT_RUN),$(call handoff_run_sdc,$(HANDOFF_KIT_RUN)),$(call handoff_report,$(HANDOFF_KIT_RUN)))) \
+		CHECK_HELD_SDC=$(HANDOFF_BAD)/kit_gates.held.sdc,$(HANDOFF_BAD)/kit_gates.log)
+	@sh scripts/verdict.sh --bad $(addprefix $(HANDOFF_BAD)/,sourced.log window_budget.log figure_missing.log kit_gates.log)
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad

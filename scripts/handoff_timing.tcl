@@ -146,6 +146,30 @@ close $input
 puts "reference pins: [join [reference_pins $sdc_text] {, }]"
 puts "sign-off's at $corner: [join $signoff_pins {, }]"
 
+# UNTIMED ENDPOINTS
+# Only the output port of a clock may end no timed path. Registers that get
+# no clock edge leave their paths untimed while the worst slack can still
+# agree with sign-off, as the kit's own clock gate views do in shift mode.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set untimed {}
+foreach found [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach name [lrange $found 1 end] {
+    if {$name ni $clock_ports} {
+      lappend untimed $name
+    }
+  }
+}
+if {[llength $untimed] == 0} {
+  item "every endpoint timed but the clock outputs" ""
+} else {
+  item "every endpoint timed" "[llength $untimed] untimed, first [lindex $untimed 0]"
+}
+
 # WORST SLACK AGAINST SIGN-OFF
 # Sign-off's figures are in ns, the session's times in its own unit.
 # Only the report's own figures count, the first flat "figures" object.

@@ -490,16 +490,51 @@ and writes back what the timer holds:
 The file holds no Tcl procedure and reads no other file. Its first lines name
 the SDC, the DEF and the SPEF that it was written from.
 
-The kit's clock gates (``ICGx*``) pass the clock only under their enable
-condition, and in shift mode the case analysis on ``scan_en`` leaves that
-condition false, so a session with the kit's views gives the registers behind
-a gate (the seed jump engine's) no clock. Sign-off times through the gates.
-The writing and the checking sessions therefore read copies of the kit's
-sequential views whose gate clock arcs carry no condition, made by
-``flow/gate_arcs.awk``, and chip integration must time shift mode the same
-way. In the release 1.4 run the top's shift-mode reference pin at FF was such
-a register, and a session with the kit's views put the top's shift FF hold
-2.35 ps off sign-off.
+The kit's clock gate (``ICGx1_ASAP7_75t_R``) has three arcs from ``CLK`` to
+``GCLK``: an unconditional arc with both edges, and two arcs with the falling
+edge alone, one under ``(ENA) + (!ENA * SE)`` and one under ``(!ENA * !SE)``.
+The timer that sign-off and the check run (OpenSTA 3.1.0, and the same timer
+inside OpenROAD 26Q2) evaluates each condition against the case analysis. It
+disables a conditional arc whose condition is false, and it disables the
+unconditional arc once any condition is true, which takes the rising edge
+out of the gate. The two gates of the design meet the case analysis as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - ``SE``
+     - ``func`` (``scan_mode`` and ``scan_en`` low)
+     - ``shift`` (both high)
+   * - ``u_jump.u_work_gate.u_icg`` (top, seed jump engine, 2074
+       registers)
+     - ``scan_mode``, buffered
+     - condition unknown, every arc kept
+     - condition true, no rising edge
+   * - ``u_output.u_fclk_gate.u_icg`` (lane, ``tx_fclk``)
+     - ``scan_mode``
+     - condition unknown, every arc kept
+     - condition true, no rising edge
+
+With the kit's own views the functional mode times exactly as sign-off at
+both levels, at SS and FF. In shift mode the 2074 registers behind the seed
+jump engine's gate get no rising edge, and 4163 of the top's 12793 setup
+endpoints go untimed. Timed on the release 1.4 hand-off files, the top's
+worst setup and SS hold still equal sign-off's, but the FF hold reads
+9.389 ps against sign-off's 7.039 ps. Sign-off's worst hold path there starts
+at ``scan_in[0]``, whose budget counts from the reference pin
+``u_jump.square[588]``, a register behind that gate. The lane's figures do
+not change, since its gate drives only ``tx_fclk``, whose rising edge then
+leaves without its 267 ps (SS) or 157 ps (FF) of clock latency.
+
+Sign-off takes the condition off the ``(ENA) + (!ENA * SE)`` arc in its own
+copies of the sequential views. No condition is then true in either mode,
+and the gate passes both edges. The writing and the checking sessions read
+the same copies, made by ``flow/gate_arcs.awk``, and chip integration must
+time shift mode with such copies too. No SDC command can enable the arc
+again, and the delivered SDC holds exactly the constraints that sign-off
+held.
 
 The delivered SPEF is extracted from the final DEF by OpenROAD with the
 kit's rules and via resistances, as sign-off extracts it, and equals
@@ -513,9 +548,11 @@ of the corner (with the gate arcs as above) with the SRAM's (at the top also the
 corner) and the level's SPEF, one corner a session. A run fails if the SDC
 reads another file, if it stops with an error, if any of its queries finds
 nothing, if the constraints that the session holds differ from those that
-sign-off held at that mode and corner (reference pins aside), if sign-off's
+sign-off held at that mode and corner (reference pins aside), if any
+endpoint other than a clock's output port is left untimed, if sign-off's
 report lacks the figure, or if the worst setup or hold slack is more than
-1 ps from sign-off's. ``make handoff`` runs it on the way.
+1 ps from sign-off's. The top's shift mode at SS with the kit's own views
+is one of its bad inputs, on which it must fail. ``make handoff`` runs it on the way.
 
 In the release 1.0.1 run all 24 worst slacks (two levels, two modes, SS, TT
 and FF, setup and hold) lay within 0.21 ps of sign-off's, 17 of them within

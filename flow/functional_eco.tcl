@@ -531,7 +531,7 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
             set next $iterm
             break
           }
-          if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          if {[regexp {^(CK)?(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             lappend buffered [[$inst findITerm Y] getNet]
           }
         }

@@ -37,6 +37,29 @@ foreach {kind result} [list setup $setup hold $hold] {
     lappend faults "negative $kind slack"
   }
 }
+
+# UNTIMED ENDPOINTS
+# Only the output port of a clock may end no timed path. Registers behind a
+# clock gate that passes no rising edge would leave their paths untimed
+# while the worst slack still looks right.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set untimed {}
+foreach found [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach name [lrange $found 1 end] {
+    if {$name ni $clock_ports} {
+      lappend untimed $name
+    }
+  }
+}
+if {[llength $untimed] > 0} {
+  lappend faults "[llength $untimed] endpoints untimed, first [lindex $untimed 0]"
+}
+
 if {!$::clock_tree_built} {
   lappend faults "no clock tree ([join $::unbuilt {, }])"
 }

@@ -190,6 +190,7 @@ check-bad-inputs: $(CHECK_CELLS)
 	@sed -f tests/checks/reset_undriven_bvalid.sed $(RESET_TOP_NETLIST) > $(BAD)/reset_top.v
 	@$(call reset_run,$(BAD)/reset_top.v,$(RESET_LANE_NETLIST),$(BAD)/reset.log)
 	@$(call check_layout,scripts/flat_timing.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/flat_loaded_output.tcl),$(BAD)/flat.log)
+	@$(call check_layout,scripts/flat_timing.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/flat_unclocked_register.tcl),$(BAD)/flat_untimed.log)
 	@$(call check_layout,scripts/window.tcl,$(call window_settings,ppg_lane.func.slow,tests/checks/window_loaded_bit.tcl),$(BAD)/window.log)
 	@$(call check_layout,scripts/window.tcl,$(call window_settings,ppg_top.func.fast,tests/checks/window_late_top_fclk.tcl),$(BAD)/window_top.log)
 	@$(call check_layout,scripts/clock_tree.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/clock_late_flop.tcl),$(BAD)/clocks.log)
@@ -200,6 +201,6 @@ check-bad-inputs: $(CHECK_CELLS)
 		echo $$? > $(BAD)/south_pins.log.status
 	@$(call check_layout,scripts/check_floorplan.tcl,$(call layout_env,ppg_top) STAGE_IN=$(CHECK_TOP_DB) \
 		CHECK_EDIT=tests/checks/floorplan_far_spare_flop.tcl,$(BAD)/floorplan.log)
-	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log window_top.log clocks.log clocks_axi.log cells.log south_pins.log floorplan.log)
+	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log flat_untimed.log window.log window_top.log clocks.log clocks_axi.log cells.log south_pins.log floorplan.log)
 
 .PHONY: checks check-bad-inputs window-reports check-floorplan $(CHECK_TARGETS)

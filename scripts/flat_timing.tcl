@@ -49,11 +49,17 @@ foreach clock [all_clocks] {
   }
 }
 set untimed {}
-foreach found [sta::check_timing_cmd 0 0 0 0 1 0 0] {
-  foreach name [lrange $found 1 end] {
-    if {$name ni $clock_ports} {
-      lappend untimed $name
-    }
+set listing [exec mktemp]
+check_setup -verbose -unconstrained_endpoints > $listing
+set text [exec cat $listing]
+file delete $listing
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match *unconstrained* $name] || [string match {*[: ]*} $name]} {
+    continue
+  }
+  if {$name ni $clock_ports} {
+    lappend untimed $name
   }
 }
 if {[llength $untimed] > 0} {

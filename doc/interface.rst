@@ -12,7 +12,9 @@ released design. Every item that ECO1 adds or changes is marked ECO1
 frozen design still builds. Release 1.2.1 derives which word carries the
 error from the pipeline's stages and widens its range by one word, to i - 1
 (see "Bit error insertion"). Release 1.3 gives the 1.25 GHz grade the same
-ECO, so both grades have the same register map.
+ECO, so both grades have the same register map. Release 1.5 adds a choice of
+marker to the ECO1 tops of both grades, made in metal only (ECO2). Every
+item that ECO2 adds or changes is marked ECO2 (release 1.5).
 
 Top-level ports
 ---------------
@@ -84,7 +86,8 @@ Top-level ports
      - out
      - 1
      - ``clk_core``
-     - one-cycle pulse each time replay passes the loop start
+     - one-cycle pulse each time replay passes the loop start, or only for
+       the run's first word (ECO2, release 1.5, see "Marker")
    * - ``scan_en``, ``scan_mode``
      - in
      - 1 each
@@ -113,7 +116,7 @@ Top-level ports
 
 The AXI4-Lite slave has no ``AxPROT`` and no ``AxCACHE`` inputs; the fabric's
 values are not used. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
-ECO1 (release 1.2) adds no top-level port.
+ECO1 (release 1.2) and ECO2 (release 1.5) add no top-level port.
 
 Lane ports
 ----------
@@ -421,7 +424,7 @@ Lane K's registers are at ``0x100 + 0x40*K``.
      - RW
      - 0
      - ECO1 (release 1.2). [0] error request bit; writing its complement
-       requests one error
+       requests one error. ECO2 (release 1.5), lane 0 only: [1] marker once
 
 ECO1 (release 1.2). ``ERROR`` bit 0 reads back as last written. After an
 ``rst_axi_n`` that dropped the response of an ``ERROR`` write, software reads
@@ -429,6 +432,14 @@ it to learn whether the write took effect. Error pending is set while the
 request bit differs from the lane's acknowledge synchronized into
 ``clk_axi``. In release 1.1 offset ``+0x18`` is not decoded, so an access to it
 gets SLVERR, and ``LANE_STATUS`` bit 7 reads as zero.
+
+ECO2 (release 1.5). Bit 1 of lane 0's ``ERROR`` register (``0x118``) is the
+marker once bit, read-write, reset 0 (see "Marker"). It reads back as last
+written, and it is a setting of the whole block, not of lane 0. Bit 1 of the
+``ERROR`` registers of lanes 1 to 3 stays reserved. Both bits of lane 0's
+``ERROR`` are written together, so software writes bit 0 as it last read or
+wrote it, unless it requests an error. In releases up to 1.4 bit 1 is
+reserved and reads as zero, and the marker is that of marker once 0.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -473,10 +484,16 @@ A write that meets any condition in its row gets SLVERR and changes nothing.
 A write of ``UPDATE`` with the bit unchanged is accepted and does nothing.
 
 ECO1 (release 1.2). A write of ``ERROR`` with the bit unchanged is also
-accepted and does nothing. ``ERROR`` is accepted while a run is armed or
+accepted and does nothing to bit 0. ``ERROR`` is accepted while a run is armed or
 active, while a jump is busy and while lane K's update is pending, and error
 pending refuses no write of another register. An error request and an update
 are separate handshakes, and neither refuses the other.
+
+ECO2 (release 1.5). A write of lane 0's ``ERROR`` that leaves bit 0 unchanged
+is never refused, so marker once can be written at any time: before or during
+a run, while armed, while a jump is busy, and while lane 0 is in reset or has
+an update or error pending. A write that changes bit 0 and is refused changes
+neither bit.
 
 Any accepted write of ``POLY``, ``SEED0`` or ``OFFSET1`` to ``OFFSET3``
 clears seeds valid, so seeds computed for another polynomial, start state or
@@ -566,6 +583,33 @@ insertion".
   after that, while a run goes on, stays pending until lane K reads a word
   marked first and goes into ``w_0`` of the next run.
 
+The entries below are ECO2 (release 1.5). M and E are defined under "Marker".
+
+* Marker once against a run. A write whose response comes before the start
+  command is written, or no later than the ``clk_core`` edge at which
+  ``trigger_in`` starts an armed run, sets the marker of the whole run. A
+  write in mid-run acts from the first pass with M >= E + 3.
+* Marker once against start and stop. Both are writes of ``RUN_CMD``, and the
+  slave takes one write at a time, so a write of marker once comes before or
+  after them, never with them. ``w_0`` is marked in either case. A stop ends
+  the passes: the words that it lets through with ``run`` high keep the marks
+  that their passes read, and no pass follows them.
+* Marker once against the trigger. A write whose E is the edge at which
+  ``trigger_in`` is taken leaves ``w_0`` marked, and every later pass of that
+  run follows the new value, because ``w_0`` reaches the broadcast registers
+  more than two edges after the trigger.
+* Marker once against ``rst_core_n``. The reset clears marker once and the
+  marker path, so ``marker_out`` falls within three ``clk_core`` cycles of
+  the assertion and the run ends. After the release the bit reads 0, and the
+  next run marks every pass. A write that the reset interrupts completes with
+  SLVERR (see "Clocks and resets") and changes nothing.
+* Marker once against ``rst_axi_n`` alone. The bit and the marker of a run
+  going on are kept. A write that the reset interrupts gets no response and
+  either took effect or did not, and software reads bit 1 back to learn which.
+* Marker once against ``rst_wclkK_n``. The bit is kept, and ``marker_out``
+  follows the broadcast, not the lanes, so no lane reset changes it. A write
+  that leaves bit 0 unchanged is accepted while lane 0 is in reset.
+
 Pattern store and replay
 ------------------------
 
@@ -584,6 +628,40 @@ broadcast word is zero with ``run`` and ``first`` low.
 broadcast registers hold the word from ``LOOP_START``, including the first
 word of the run. The first word reaches the broadcast registers a fixed number
 of ``clk_core`` cycles after the start command or the trigger.
+
+Marker
+~~~~~~
+
+ECO2 (release 1.5). Marker once, bit 1 of lane 0's ``ERROR`` register,
+chooses which passes ``marker_out`` marks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker once
+     - ``marker_out``
+   * - 0 (reset)
+     - high for one ``clk_core`` cycle for every pass of ``LOOP_START``, as
+       described above. With a loop of one word every word is a pass, so
+       ``marker_out`` stays high for the whole run.
+   * - 1
+     - high for one ``clk_core`` cycle for the run's first word ``w_0``
+       only. Every run gives exactly one pulse, whatever the loop length.
+
+The first word of a run is marked in both settings. Every other pass of
+``LOOP_START`` reads the setting once. Let M be the ``clk_core`` edge at which
+the broadcast registers take the pass's ``LOOP_START`` word, which is the
+edge at which ``marker_out`` rises if the pass is marked. The pass is marked
+when marker once is 0 in the ``clk_core`` cycle that begins at edge M - 3. A
+write changes the bit at the edge E at which ``axi_bvalid`` rises for it, so
+passes with M >= E + 3 follow the new value and passes with M <= E + 2 the
+old one.
+
+Each pass therefore gives one pulse of one cycle or none. A write never cuts
+a pulse short and never adds a second pulse for one pass. With a loop of one
+word the passes are consecutive: a change from 0 to 1 in mid-run ends the
+level at the last pass with M <= E + 2, and a change from 1 to 0 raises
+``marker_out`` from the first pass with M >= E + 3 to the end of the run.
 
 Seed jump
 ---------

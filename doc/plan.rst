@@ -826,3 +826,71 @@ and the RTL and test patches' function stay as they are.
   ``build/1g25/eco1`` from the grade's released layouts, with the same
   patches, scripts and ECO constraints, which read the grade's figures.
   The levels are ``ppg_lane_1g25_eco1`` and ``ppg_top_1g25_eco1``.
+
+ECO2: marker once
+-----------------
+
+Release 1.5 lets ``marker_out`` mark only a run's first word
+(*Bintulu-PPG interface*, "Marker"), so that a loop of one word gives an
+oscilloscope one edge a run instead of a level. It is made on the ECO1 tops
+of both grades, in metal only, with the spare cells that release 1.4 put into
+the base. The lanes and their ECO1 views are used as they are.
+
+``eco/eco2/`` holds the RTL patch and the test patch, which make applies on
+top of ECO1's patches: ``make ECO=eco2`` copies the sources into
+``build/eco2/src`` and applies ECO1's patches and then ECO2's, and
+``GRADE=1g25`` does the same in ``build/1g25/eco2``. The patch is kept to the
+size of a spare group or two, because every gate of it must be found among
+the spares near its pins.
+
+Where the field lives. We put marker once into bit 1 of lane 0's ``ERROR``
+register (``0x118``):
+
+* A write that leaves bit 0 unchanged is never refused and has no other
+  effect, so the bit can be written at any time, also in mid-run. The free
+  bits of the loop registers are refused while running, ``POLY`` and
+  ``SEED0`` clear seeds valid, and a new address would need new write and
+  read decodes and a change of the refusal logic.
+* The bit loads on the ``ERROR`` write strobe of lane 0, which ECO1 gave its
+  own enable, so the new flop needs no new write decode.
+* Its read term joins ``axi_rdata[1]`` inside the lane registers' part of
+  the read multiplexer. That part carries only ``clk_axi`` registers (lane
+  fields and the status synchronizers), and it meets the global registers'
+  part, which carries ``STAGE0`` to ``STAGE5`` and the other ``clk_core``
+  terms, only at the last two gates before ``axi_rdata[1]``. The new term's
+  gates go into the lane part, so no staging path passes through them, and
+  the paths through them are timed in one ``clk_axi`` period (1,714 ps, or
+  1,600 ps in the 1.25 GHz grade) instead of one ``clk_core`` period.
+
+The ECO1 tops of release 1.4 have this shape in both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Last two gates before ``axi_rdata[1]``
+     - Lane part of bit 1
+   * - 1.1667 GHz
+     - ``u_regs._2840_``, ``u_axi._369_`` (AO32 each)
+     - OR4 tree under ``u_regs._2839_``
+   * - 1.25 GHz
+     - ``u_regs._2815_``, ``u_axi._368_`` (AO32 each)
+     - OR5 tree under ``u_regs._2806_``
+
+The read path's slack through the join is to be confirmed on the release
+1.4.1 run, at both grades, from the timing of the ECO1 tops. It must cover
+one spare gate and its wire, 50 to 110 ps at SS.
+
+Where the marker is cut. The marker runs through four ``clk_core`` flops in
+the pattern store, ``address_marker``, ``sram_marker``, ``read_marker`` and
+``marker_out``, the last beside its pin. The setting acts between the first
+two: ``sram_marker`` takes ``address_marker`` only while marker once is 0 or
+the address stage holds the run's first word (``address_first``). The gate
+stays off ``at_loop_end``, which also feeds the replay address on the top's
+worst register path. Its inputs are two flops of the pattern store and the
+new flop in the register file, timed in one ``clk_core`` period.
+
+New logic: one ``clk_axi`` flop for the bit, its load and reset, the read
+term, and the gate in front of ``sram_marker``. No ``clk_core`` flop is
+added. The bit crosses to ``clk_core`` as the loop registers do, on a timed
+path between the two synchronous clocks.

@@ -11,10 +11,11 @@ endif
 # FUNCTIONAL ECO
 # ECO=eco1 builds the ECO levels in build/eco1 from the released 1.1667 GHz databases in build, with the
 # patched copy of the RTL and tests (eco.mk). With GRADE=1g25 it builds them in build/1g25/eco1 from the
-# released databases of that grade in build/1g25, with the same patches and scripts.
+# released databases of that grade in build/1g25, with the same patches and scripts. ECO=eco2 makes its
+# patched copy from ECO1's copy of the same grade, in build/eco2 or build/1g25/eco2.
 ECO ?=
-ifneq ($(filter-out eco1,$(ECO)),)
-$(error ECO is empty or eco1, not $(ECO))
+ifneq ($(filter-out eco1 eco2,$(ECO)),)
+$(error ECO is empty, eco1 or eco2, not $(ECO))
 endif
 
 SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
@@ -74,11 +75,13 @@ RTL_HEADERS := $(sort $(wildcard rtl/common/*.vh))
 LANE_RTL := $(sort $(wildcard rtl/lane/*.v rtl/lane/*.sv)) $(COMMON_SOURCES)
 TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/top/*.sv)) $(COMMON_SOURCES)
 
-# An ECO builds from its patched copy: the released files and those that the RTL patch adds.
+# An ECO builds from its patched copy: the released files and those that its RTL patches add. ECO2's
+# patches apply on top of ECO1's.
 ifneq ($(ECO),)
 ECO_DIR := eco/$(ECO)
 ECO_SRC := $(BUILD)/src
-ECO_PATCHED := $(shell sed -n 's|^+++ b/||p' $(ECO_DIR)/rtl.patch)
+ECO_CHAIN := $(if $(filter eco2,$(ECO)),eco1) $(ECO)
+ECO_PATCHED := $(shell sed -n 's|^+++ b/||p' $(foreach eco,$(ECO_CHAIN),eco/$(eco)/rtl.patch))
 eco_copy = $(addprefix $(ECO_SRC)/,$(sort $(1) $(filter $(2),$(ECO_PATCHED))))
 LANE_RTL := $(call eco_copy,$(LANE_RTL),rtl/lane/% rtl/common/%)
 TOP_RTL := $(call eco_copy,$(TOP_RTL),rtl/top/% rtl/common/%)

@@ -10,6 +10,7 @@ RELEASED := build$(if $(GRADE),/$(GRADE))
 ECO_COPIED := rtl tb model tests/lane
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 
+ifeq ($(ECO),eco1)
 $(ECO_SRC)/stamps/copy: $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f)) FORCE
 	$(call stamp,$(ECO_COPIED))
 $(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
@@ -20,7 +21,28 @@ $(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
 	@cp -r tests/lane $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
+else
+# ECO2 copies ECO1's patched copy of the same grade and applies its own patches to it. The stamp holds
+# everything that the copy follows from: the released sources and both ECOs' patches.
+ECO_BASE_SRC := $(RELEASED)/eco1/src
+$(ECO_BASE_SRC)/applied: FORCE
+	@$(MAKE) --no-print-directory ECO=eco1 $@
+$(ECO_SRC)/stamps/copy: $(ECO_PATCHES) $(sort $(wildcard eco/eco1/*.patch)) $(sort $(shell find $(ECO_COPIED) -type f)) \
+		$(ECO_BASE_SRC)/applied FORCE
+	$(call stamp,$(ECO_COPIED))
+$(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
+	@echo "$(ECO): patched copy"
+	@rm -rf $(addprefix $(ECO_SRC)/,rtl tb model tests)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(addprefix $(ECO_BASE_SRC)/,rtl tb model tests) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+endif
 $(sort $(LANE_RTL) $(TOP_RTL)): $(ECO_SRC)/applied ;
+
+# ECO2 is made in metal only, from the ECO1 top's layout, by stages of its own. The layout rules below
+# serve ECO1 alone.
+ifeq ($(ECO),eco1)
 
 # RELEASED LEVELS
 RELEASED_FILES := $(addprefix $(RELEASED)/ppg_lane/,final.odb final.v) $(addprefix $(RELEASED)/ppg_top/,final.def final.v)
@@ -142,4 +164,5 @@ check-spare-skip-bad: $(RELEASED)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
 
 check-bad-inputs: check-error-word-bad check-bench-bad check-spare-skip-bad
 .PHONY: check-error-word check-error-word-bad check-bench-bad check-spare-skip-bad
+endif
 endif

@@ -164,5 +164,24 @@ check-spare-skip-bad: $(RELEASED)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
 
 check-bad-inputs: check-error-word-bad check-bench-bad check-spare-skip-bad
 .PHONY: check-error-word check-error-word-bad check-bench-bad check-spare-skip-bad
+else
+# BAD INPUT
+# The marker test marker_loops, on an RTL copy whose marker once keeps a second mark, must fail on the
+# number of marker pulses.
+check-bench-bad: $(ECO_SRC)/applied
+	@rm -rf $(BAD)/bench
+	@mkdir -p $(BAD)/bench
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(BAD)/bench/
+	@sed -i -f tests/checks/marker_second_pulse.sed $(BAD)/bench/rtl/top/ppg_pattern_store.v
+	@cmp -s $(ECO_SRC)/rtl/top/ppg_pattern_store.v $(BAD)/bench/rtl/top/ppg_pattern_store.v && { echo "the bad input's edit did not apply"; exit 1; } || true
+	@cd $(BAD)/bench && sh $(CURDIR)/tools/bench.sh +test=marker_loops > run.txt 2>&1; \
+	line=$$(grep -m1 'marker once: [2-9] pulses' build/bench/*/marker_loops.log); \
+	if [ -n "$$line" ]; then echo "$$line  FAIL"; echo "0 passed, 1 failed"; \
+	else echo "marker_loops: no second pulse reported  pass"; echo "1 passed, 0 failed"; fi > ../bench.log; \
+	echo 0 > ../bench.log.status
+	@sh scripts/verdict.sh --bad $(BAD)/bench.log
+
+check-bad-inputs: check-bench-bad
+.PHONY: check-bench-bad
 endif
 endif

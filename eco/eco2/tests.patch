@@ -236,7 +236,7 @@ index 4ad8307..2a7f4f4 100644
  
      function void check_lanes();
 diff --git a/tb/ppg_tb.sv b/tb/ppg_tb.sv
-index e9d35b9..7088489 100644
+index e9d35b9..095389f 100644
 --- a/tb/ppg_tb.sv
 +++ b/tb/ppg_tb.sv
 @@ -213,13 +213,18 @@ module ppg_tb;
@@ -276,7 +276,7 @@ index e9d35b9..7088489 100644
    endtask
  
    task automatic wait_error(int lane);
-@@ -2011,10 +2017,260 @@ module ppg_tb;
+@@ -2011,10 +2017,267 @@ module ppg_tb;
      sb.check(sb.error_count[2] == 1, $sformatf("lane 2: %0d errors, want 1", sb.error_count[2]));
    endtask
  
@@ -359,6 +359,13 @@ index e9d35b9..7088489 100644
 +    stop_run();
 +    sb.check_lanes();
 +    check_pulses(1);
++
++    // an error request on lane 0 keeps marker once
++    request_error(0);
++    reg_expect(lane_address(0, LANE_ERROR));
++    run_words(20);
++    check_pulses(1);
++    sb.check(sb.error_count[0] == 1, $sformatf("lane 0: %0d errors, want 1", sb.error_count[0]));
 +    for (int k = 1; k < 4; k++)
 +      reg_write(lane_address(k, LANE_ERROR), {30'd0, 1'b1, sb.regs.error[k]});
 +    check_registers();
@@ -538,7 +545,7 @@ index e9d35b9..7088489 100644
  
    function automatic void set_phases(string name);
      case (name)
-@@ -2074,15 +2330,29 @@ module ppg_tb;
+@@ -2074,15 +2337,29 @@ module ppg_tb;
  
    initial begin
      string tests [$];
@@ -573,7 +580,7 @@ index e9d35b9..7088489 100644
      period_ps = int'(period_ns * 1000.0);
      high_ps = period_ps / 2;
      earlier_checks = 0;
-@@ -2138,6 +2408,9 @@ module ppg_tb;
+@@ -2138,6 +2415,9 @@ module ppg_tb;
          "error_resets": test_error_resets();
          "error_axi_reset": test_error_axi_reset();
          "error_lane_reset": test_error_lane_reset();

@@ -14,7 +14,9 @@ functional ECO that adds bit error insertion (ECO1) was reviewed the same way
 found one more case in the ECO by reasoning about the crossing (E6). Before
 release 1.4 the plan for spare cells and the first metal-only ECO was
 reviewed by working cases through it; its rows S1 to S4 are listed in their
-own section and are not the second review's S1 to S4.
+own section and are not the second review's S1 to S4. The section on ECO2
+states how those rows apply to it, and lists the cases that ECO2's
+specification decides (M1 to M7).
 
 First review
 ------------
@@ -534,3 +536,135 @@ was corrected for all of them.
        report of removed cells on the release 1.4 base.
      - Fixed in the configurations. ``[frozen]`` on the four ECO1 levels in
        the release 1.4 run.
+
+
+ECO2: marker once (release 1.5)
+-------------------------------
+
+ECO2 lets ``marker_out`` mark only a run's first word, set by bit 1 of lane
+0's ``ERROR`` register. The RTL and test patches are made; the metal-only
+stage, which binds the new logic to spare cells on the ECO1 tops, is not. The
+spare cell review's rows apply to ECO2 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome and test
+   * - S1
+     - A patch script that takes a free spare for a removed register or a
+       dead gate cannot bind ECO2's logic to the spares.
+     - high
+     - ECO2 adds one register and a few gates of spare types, and leaves
+       every free spare to the binding.
+     - Open until the metal-only stage exists. Its cover is that stage's
+       ``[frozen]`` check with no cell added, removed or moved.
+   * - S2
+     - The new register, marker once, is a ``clk_axi`` flop. A spare flop far
+       from a ``clk_axi`` leaf would need a new branch.
+     - high
+     - Marker once takes a spare flop of a register file group. No
+       ``clk_core`` flop is added: the gate before ``sram_marker`` uses two
+       flops that the pattern store already has.
+     - Open until the metal-only stage exists. Its cover is the floorplan
+       check and ``make check-clocks`` on the ECO2 tops.
+   * - S3
+     - A read term joined behind the staging paths puts a spare gate on
+       paths with +44.9 ps (857 ps) and +13.8 ps (800 ps).
+     - high at 800 ps, medium at 857 ps
+     - The bit is read in the lane registers' part of ``axi_rdata[1]``,
+       which carries no ``clk_core`` term and meets the global part only at
+       the last two gates. The paths through the new gate are timed in one
+       ``clk_axi`` period.
+     - The join point is taken from the release 1.4 ECO1 netlists of both
+       grades. Its slack is to be confirmed on the release 1.4.1 run; its
+       cover is the sign-off timing of both ECO2 tops and the ECO path
+       report.
+   * - S4
+     - ``[frozen]`` exceptions that name cells of another base fail on the
+       new one.
+     - low
+     - ECO2's ``[frozen]`` starts from the ECO1 top's final DEF of the same
+       base and grade, and a metal-only change removes no cell.
+     - Open: ``[frozen]`` and the goals are added to the ECO2
+       configurations with the metal-only stage.
+
+The cases below are those that ECO2's specification decides, each with the
+bench test that covers it on the patched RTL. Every test named is in the run
+``errors,markers`` of the ECO2 bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Case
+     - Severity
+     - Decision
+     - Test
+   * - M1
+     - A loop of one word makes every word a pass, so ``marker_out`` stays
+       high for the whole run and gives no edge to trigger on.
+     - medium
+     - With marker once set, only ``w_0`` is marked, for one cycle,
+       whatever the loop length. With it clear the marker is as released.
+     - ``marker_loops``: loops of 1, 2 and 5 words in both settings, and an
+       armed run started by ``trigger_in``. The bench counts pulses and high
+       cycles per run.
+   * - M2
+     - A setting read at more than one stage, or while a pulse is out, can
+       cut a pulse short or mark one pass twice when it is written in mid-run.
+     - high
+     - The setting is read once per pass, at the clk_core edge M - 2 of the
+       pass, so passes with M >= E + 3 follow the new value and the others
+       the old one.
+     - ``marker_writes``: writes both ways in mid-run on loops of 1 and 3
+       words, checked pass by pass against that rule.
+   * - M3
+     - A field in a register with refusals cannot be written in mid-run:
+       the loop registers are refused while running, and ``POLY`` and
+       ``SEED0`` clear seeds valid.
+     - medium
+     - Bit 1 of lane 0's ``ERROR``. A write that leaves bit 0 unchanged is
+       never refused and has no other effect.
+     - ``marker_resets``: written while lane 0 is in reset and in the first
+       cycle after it; ``marker_loops`` reads back every lane's ``ERROR``.
+   * - M4
+     - An error request for lane 0 that writes bit 1 as 0 turns marker once
+       off.
+     - low
+     - Software writes bit 1 as it stands with every error request. The
+       bench's error requests do so.
+     - ``marker_loops``: an error request on lane 0 with marker once set
+       keeps the bit, and the run carries one error and one pulse. The
+       error tests of ECO1 pass on the ECO2 copy.
+   * - M5
+     - A gate on ``at_loop_end`` would lengthen the replay address path,
+       the top's worst register path.
+     - medium
+     - The gate sits before ``sram_marker`` and reads ``address_first``.
+     - The ECO2 tops' sign-off timing, not yet run.
+   * - M6
+     - Start and stop are writes, so a write of marker once can come only
+       before or after them, but ``trigger_in`` can start a run in the cycle
+       of the write.
+     - medium
+     - ``w_0`` is always marked, and every other pass follows the rule of
+       M2.
+     - ``marker_writes``: start and stop back to back with a write, both
+       ways round, and the trigger moved across the write's response edge
+       from 5 cycles before it to 2 after, with the stop against the trigger
+       in marker once.
+   * - M7
+     - Each reset alone can leave the setting in a state that software does
+       not know.
+     - medium
+     - ``rst_core_n`` clears it with every field, ``rst_axi_n`` alone and
+       the lane resets keep it, and a write cut by ``rst_axi_n`` is read
+       back.
+     - ``marker_resets``: ``rst_core_n``, ``rst_axi_n`` and ``rst_wclk0_n``
+       each alone in mid-run, with a write in the first cycle after each.

@@ -1,0 +1,96 @@
+include = "signoff/ppg_top_1g25_eco2.limits.toml"
+design = "designs/ppg_top_1g25_eco2.json"
+
+# The layout files, [frozen] and the goals come with the metal-only stage.
+
+# ECO2 adds no port and no crossing, so ECO1's constraints serve it.
+[[mode]]
+name = "func"
+sdc = ["constraints/ppg_top_1g25_eco1.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppg_top_eco1.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "ppg_lane"
+lef = "build/1g25/eco1/ppg_lane/views/ppg_lane.lef"
+gds = "build/1g25/eco1/ppg_lane/views/ppg_lane.gds"
+lib = { slow = "build/1g25/eco1/ppg_lane/views/ppg_lane_slow.lib", typical = "build/1g25/eco1/ppg_lane/views/ppg_lane_typical.lib", fast = "build/1g25/eco1/ppg_lane/views/ppg_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["rst_core_n", "rst_axi_n", "rst_wclk*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*cfg_ack", "u_lane*cfg_error_ack", "u_lane*sts_*"]
+reason = "each lane's acknowledge toggles and status, synchronized into clk_axi by the register file"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs*"]
+to = ["u_lane*"]
+reason = "lane fields, seeds, update toggles and error request toggles, which the lane synchronizes and loads into its own shadow registers or acknowledges"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_reset_n", "rst_wclk*"]
+to = ["u_lane*"]
+modes = ["func"]
+reason = "the lanes' core reset (rst_core_n after the register file's reset, from one clk_core flop) and their own resets, which each lane synchronizes into both of its clocks, checked by the lane's own sign-off"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous resets, synchronized in the top into clk_core and clk_axi"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into the top's four chains after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next; transparent only while the launching clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every access is a full 32-bit word, so the byte-address bits are ignored, as the interface specification states"

@@ -10,6 +10,7 @@ RELEASED := build$(if $(GRADE),/$(GRADE))
 ECO_COPIED := rtl tb model tests/lane
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 
+ifeq ($(ECO),eco1)
 $(ECO_SRC)/stamps/copy: $(ECO_PATCHES) $(sort $(shell find $(ECO_COPIED) -type f)) FORCE
 	$(call stamp,$(ECO_COPIED))
 $(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
@@ -20,7 +21,28 @@ $(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
 	@cp -r tests/lane $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
+else
+# ECO2 copies ECO1's patched copy of the same grade and applies its own patches to it. The stamp holds
+# everything that the copy follows from: the released sources and both ECOs' patches.
+ECO_BASE_SRC := $(RELEASED)/eco1/src
+$(ECO_BASE_SRC)/applied: FORCE
+	@$(MAKE) --no-print-directory ECO=eco1 $@
+$(ECO_SRC)/stamps/copy: $(ECO_PATCHES) $(sort $(wildcard eco/eco1/*.patch)) $(sort $(shell find $(ECO_COPIED) -type f)) \
+		$(ECO_BASE_SRC)/applied FORCE
+	$(call stamp,$(ECO_COPIED))
+$(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
+	@echo "$(ECO): patched copy"
+	@rm -rf $(addprefix $(ECO_SRC)/,rtl tb model tests)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(addprefix $(ECO_BASE_SRC)/,rtl tb model tests) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+endif
 $(sort $(LANE_RTL) $(TOP_RTL)): $(ECO_SRC)/applied ;
+
+# ECO2 is made in metal only, from the ECO1 top's layout, by stages of its own. The layout rules below
+# serve ECO1 alone.
+ifeq ($(ECO),eco1)
 
 # RELEASED LEVELS
 RELEASED_FILES := $(addprefix $(RELEASED)/ppg_lane/,final.odb final.v) $(addprefix $(RELEASED)/ppg_top/,final.def final.v)
@@ -144,4 +166,24 @@ check-spare-skip-bad: $(RELEASED)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
 
 check-bad-inputs: check-error-word-bad check-bench-bad check-spare-skip-bad
 .PHONY: check-error-word check-error-word-bad check-bench-bad check-spare-skip-bad
+else
+# BAD INPUT
+# The marker test marker_loops, on an RTL copy whose marker once keeps a second mark, must fail on the
+# number of marker pulses.
+check-bench-bad: $(ECO_SRC)/applied
+	@rm -rf $(BAD)/bench
+	@mkdir -p $(BAD)/bench
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(BAD)/bench/
+	@sed -i -f tests/checks/marker_second_pulse.sed $(BAD)/bench/rtl/top/ppg_pattern_store.v
+	@cmp -s $(ECO_SRC)/rtl/top/ppg_pattern_store.v $(BAD)/bench/rtl/top/ppg_pattern_store.v && { echo "the bad input's edit did not apply"; exit 1; } || true
+	@cd $(BAD)/bench && sh $(CURDIR)/tools/bench.sh +test=marker_loops > run.txt 2>&1; \
+	line=$$(grep -m1 'marker once: [2-9] pulses' build/bench/*/marker_loops.log); \
+	if [ -n "$$line" ]; then echo "$$line  FAIL"; echo "0 passed, 1 failed"; \
+	else echo "marker_loops: no second pulse reported  pass"; echo "1 passed, 0 failed"; fi > ../bench.log; \
+	echo 0 > ../bench.log.status
+	@sh scripts/verdict.sh --bad $(BAD)/bench.log
+
+check-bad-inputs: check-bench-bad
+.PHONY: check-bench-bad
+endif
 endif

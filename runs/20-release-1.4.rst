@@ -289,6 +289,14 @@ byte for byte.
 Still open
 ----------
 
+* Correction, found after this release landed: the 1.25 GHz grade's row
+  above says every own check passed but the floorplan check of the tops.
+  The flat timing check of ``ppg_top_1g25_eco1`` also failed in this run,
+  at SS in func mode: setup -11.43 ps at ``u_axi.write_slverr`` from
+  ``u_jump.seed1[27]`` (its log ``checks/flat/ppg_top.func.slow.log`` under
+  ``build/1g25/eco1``, status 1), where sign-off read +7.27 ps on the same
+  level. The miss was not listed here or in the README.
+
 * At both 1.25 GHz tops the spare flop ``spare_g7_flop1`` of the register
   file's group at (315.5, 117.7) um lies 20.8 um from its leaf buffer,
   counted along x and y (13.0 and 7.8 um, 15.2 um straight), over the 20 um

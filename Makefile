@@ -361,9 +361,10 @@ handoff_inputs = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef) $(BUILD)/$(1)/f
 	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$(1)/views/$(1)_$(corner),.lib .spef))
 
 # The parasitics handed off are extracted from the final DEF as sign-off
-# extracts them, with the kit's via resistances. The router's own extraction,
-# from which the timing views are written, read the top's setup up to 4 ps
-# off sign-off. One model serves every corner.
+# extracts them, with the kit's via resistances. The own timing checks read
+# them too. The router's own extraction, from which the timing views are
+# written, gives the wires about 10% more capacitance and read the top's
+# setup up to 21 ps under sign-off. One model serves every corner.
 EXTRACT_CMD := openroad -no_init -no_splash -exit
 
 define parasitics_rule
@@ -455,6 +456,7 @@ signoff: ppg_lane ppg_top
 	status=0; \
 	$(SIGNOFF_CMD) run signoff/ppg_lane$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_CMD) run signoff/ppg_top$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level)_slow.spef) || status=1; \
 	$(MAKE) checks || status=1; \
 	for eco in $(SIGNOFF_ECOS); do \
 		$(MAKE) ECO=$$eco signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; \

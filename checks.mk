@@ -18,12 +18,21 @@ RESET_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(RESET_STAGE).v
 CHECK_STAGE ?= final
 CHECK_TOP_NETLIST ?= $(BUILD)/ppg_top/$(CHECK_STAGE).v
 CHECK_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).v
-CHECK_TOP_SPEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).spef
-CHECK_LANE_SPEF ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).spef
 CHECK_TOP_DB ?= $(BUILD)/ppg_top/$(CHECK_STAGE).odb
 CHECK_LANE_DB ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).odb
 CHECK_LANE_VIEWS ?= $(BUILD)/ppg_lane/views
 CHECK_TOP_DEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).def
+
+# PARASITICS
+# The final layouts are timed with the hand-off parasitics, which are
+# extracted from the final DEF as sign-off extracts them. The router's own
+# final.spef gives the wires about 10% more capacitance, and read the
+# 1.25 GHz ECO top 21 ps worse than sign-off on a path inside the top. One
+# model serves every corner. The check fails on a file older than its
+# netlist, so make them with the views after every layout run.
+check_spef = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/views/$(1)_slow.spef,$(BUILD)/$(1)/$(CHECK_STAGE).spef)
+CHECK_TOP_SPEF ?= $(call check_spef,ppg_top)
+CHECK_LANE_SPEF ?= $(call check_spef,ppg_lane)
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT names get copies of

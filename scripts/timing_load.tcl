@@ -79,6 +79,12 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 if {$::flat} {
   set top_spef [input_file CHECK_TOP_SPEF]
   set lane_spef [input_file CHECK_LANE_SPEF]
+  # A SPEF older than its netlist belongs to an earlier layout.
+  foreach {spef netlist} [list $top_spef $top_netlist $lane_spef $lane_netlist] {
+    if {$spef ne "" && [file mtime $spef] < [file mtime $netlist]} {
+      lappend ::missing "$spef is older than $netlist"
+    }
+  }
   if {$top_spef ne "" && $lane_spef ne ""} {
     read_spef $top_spef
     foreach lane $::lanes {

@@ -436,16 +436,16 @@ that stands beside the gate, and every output is open. A group thus holds
        the pattern store's marker and read registers (x = 380 to 440 um)
      - ``clk_axi`` in the register file's groups, ``clk_core`` elsewhere
 
-The lane's count is what its utilization allows, since the cell script
-must read 62% rounded (at most 62.4%). With eight groups the lane read
-62.41%, at the bound, so seven are placed.
+The lane's count is what its utilization allows, since the lane may fill at
+most 62.40% of its core, read to two decimals. Seven groups are placed.
 
 Every spare is named ``spare_g<N>_<cell>``, and its tie cells
 ``spare_g<N>_<cell>_tie<pin>`` (for example ``spare_g3_aoi_tieB1``), so a
 script finds a group by its prefix. The spare flops are scan flops on the
-clock trees and in the scan chains like every other register: each sits on
-a leaf of its clock within 20 um of the leaf buffer, and the chain lengths
-above include them. None of them drives ``clk_axi_out``.
+clock trees and in the scan chains like every other register. After the
+trees are built each one joins the leaf of its own tree whose buffer lies
+nearest, never a gated branch, and every spare flop of every level lies
+within 20 um of its leaf buffer. The chain lengths above include them. None of them drives ``clk_axi_out``.
 
 An ECO finds a free spare by name, disconnects the tie cell from the input
 it needs and connects the input to its new net, and connects the output.

@@ -105,12 +105,12 @@ reason = "every access is a full 32-bit word, so the byte-address bits are ignor
 start = "build/1g25/ppg_top/final.def"
 keep = ["outline", "placement", "ports", "pins", "pin_order"]
 except = [
-  "u_axi._367_", "u_axi._374_", "u_axi._435_", "u_axi._433_", "u_regs._2797_", "u_regs._2906_",
-  "u_regs._3176_", "u_axi._431_", "u_regs._2796_", "u_regs._2897_", "u_regs._2899_", "u_regs._3174_",
-  "u_axi._429_", "u_regs._2782_", "u_regs._2793_", "u_regs._2795_", "rebuffer9228", "u_regs._2773_",
-  "u_regs._2775_", "u_regs._2778_", "u_regs._2781_", "u_regs._3172_"
+  "u_axi._367_", "u_axi._374_", "u_axi._438_", "u_axi._436_", "u_regs._2842_", "u_regs._2956_",
+  "u_regs._3241_", "u_axi._435_", "u_regs._2814_", "rebuffer11188", "u_regs._1952_", "u_axi._434_",
+  "u_regs._2794_", "u_regs._2803_", "u_regs._2955_", "rebuffer9214", "u_axi._433_", "u_regs._2778_",
+  "u_regs._2783_", "u_regs._2790_", "u_regs._2793_", "u_regs._2952_", "u_regs._2953_", "u_regs._3236_"
 ]
-reason = "the 22 gates and buffers fed only the old cones of the AXI read data bits 0 and 7, the response error flags and the lanes' error inputs, which the patch replaced; their list is the patch stage's report"
+reason = "the 24 gates and buffers fed only the old cones of the AXI read data bits 0 and 7, the response error flags and the lanes' error inputs, which the patch replaced; their list is the patch stage's report"
 
 # ECO SIZE
 # On the release 1.4 base the patch adds 157 cells (145 gates and 12 flops) and changes the pins of 450

@@ -105,22 +105,22 @@ reason = "every access is a full 32-bit word, so the byte-address bits are ignor
 start = "build/ppg_top/final.def"
 keep = ["outline", "placement", "ports", "pins", "pin_order"]
 except = [
-  "u_axi._368_", "u_axi._375_", "u_axi._438_", "u_axi._436_", "u_regs._2816_", "u_regs._2932_",
-  "u_regs._3211_", "u_axi._435_", "u_regs._2794_", "u_regs._2931_", "u_regs._3210_", "u_regs._3209_",
-  "u_axi._434_", "u_regs._2785_", "u_regs._2789_", "u_regs._2793_", "u_regs._2928_", "u_regs._2930_",
-  "rebuffer9151", "u_axi._433_", "u_regs._2782_", "u_regs._3207_"
+  "u_axi._369_", "u_axi._376_", "u_axi._440_", "u_axi._438_", "u_regs._2813_", "u_regs._2929_",
+  "u_regs._3209_", "u_axi._437_", "u_regs._2791_", "u_regs._2928_", "u_regs._3208_", "u_regs._3207_",
+  "u_axi._436_", "u_regs._2782_", "u_regs._2786_", "u_regs._2790_", "u_regs._2925_", "u_regs._2927_",
+  "rebuffer9248", "u_axi._435_", "u_regs._2779_", "u_regs._3204_"
 ]
 reason = "the 22 gates and buffers fed only the old cones of the AXI read data bits 0 and 7, the response error flags and the lanes' error inputs, which the patch replaced; their list is the patch stage's report"
 
 # ECO SIZE
-# On the release 1.4 base the patch adds 157 cells (145 gates and 12 flops) and changes the pins of 440
-# nets, and the repair of its nets adds 144 cells and changes 344 more. Cells added may reach three times
-# the patch, for repair buffers. Rerouting a net moves its neighbours too: the router rerouted 1.9 times
-# the nets that patch and repairs changed, so nets rerouted may reach two and a half times the 784. No
+# On the release 1.4.1 base the patch adds 123 cells (111 gates and 12 flops) and changes the pins of 298
+# nets, and the repair of its nets adds 53 cells and changes 104 more. Cells added may reach three times
+# the patch, for repair buffers. Rerouting a net moves its neighbours too: the router rerouted 2.2 times
+# the nets that patch and repairs changed, so nets rerouted may reach two and a half times the 402. No
 # start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 471
+max = 369
 
 [[goal]]
 figure = "cells_moved"
@@ -128,4 +128,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1960
+max = 1005

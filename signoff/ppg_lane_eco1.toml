@@ -124,11 +124,11 @@ except = ["cfg_error", "cfg_error_ack"]
 reason = "cfg_error and cfg_error_ack are the ECO's new pins, on the north edge beside cfg_update and cfg_ack"
 
 # ECO SIZE
-# The patch adds 15 cells (10 gates, 3 flops and 2 port buffers) and changes the pins of 31 nets, and the
-# repair of its nets adds 4 cells and changes 19 more. The goals allow twice the patch's cells, for repair
-# buffers. On the release 1.4 base the router's first pass met 200 violations around the new wires (24 in
-# release 1.3) and rerouted 485 nets, 9.7 times the 50 that patch and repairs changed, so nets rerouted
-# may reach twelve times the 50. No start cell may move.
+# The patch adds 15 cells (10 gates, 3 flops and 2 port buffers) and changes the pins of 30 nets, and the
+# repair of its nets changes 21 more. The goals allow twice the patch's cells, for repair buffers. On the
+# release 1.4.1 base the router's first pass met 194 violations around the new wires (24 in release 1.3),
+# where the lane is denser than before, and rerouted 426 nets, 8.4 times the 51 that patch and repairs
+# changed, so nets rerouted may reach twelve times the 50. No start cell may move.
 [[goal]]
 figure = "cells_added"
 max = 30

@@ -113,14 +113,14 @@ except = [
 reason = "the 24 gates and buffers fed only the old cones of the AXI read data bits 0 and 7, the response error flags and the lanes' error inputs, which the patch replaced; their list is the patch stage's report"
 
 # ECO SIZE
-# On the release 1.4 base the patch adds 157 cells (145 gates and 12 flops) and changes the pins of 450
-# nets, and the repair of its nets adds 101 cells and changes 284 more. Cells added may reach three times
-# the patch, for repair buffers. Rerouting a net moves its neighbours too: the router rerouted 2.0 times
-# the nets that patch and repairs changed, so nets rerouted may reach two and a half times the 734. No
+# On the release 1.4.1 base the patch adds 116 cells (104 gates and 12 flops) and changes the pins of 286
+# nets, and the repair of its nets adds 67 cells and changes 139 more. Cells added may reach three times
+# the patch, for repair buffers. Rerouting a net moves its neighbours too: the router rerouted 1.8 times
+# the nets that patch and repairs changed, so nets rerouted may reach two and a half times the 425. No
 # start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 471
+max = 348
 
 [[goal]]
 figure = "cells_moved"
@@ -128,4 +128,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1835
+max = 1063

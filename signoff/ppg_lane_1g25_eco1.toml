@@ -125,8 +125,8 @@ reason = "cfg_error and cfg_error_ack are the ECO's new pins, on the north edge 
 
 # ECO SIZE
 # The patch adds 15 cells (10 gates, 3 flops and 2 port buffers) and changes the pins of 30 nets, and the
-# repair of its nets changes 15 more. The goals allow twice as many cells, for repair buffers, and twice
-# the 45 nets, for the neighbours that the router moves. No start cell may move.
+# repair of its nets adds 2 cells and changes 4 more. The goals allow twice as many cells, for repair
+# buffers, and twice the 34 nets, for the neighbours that the router moves. No start cell may move.
 [[goal]]
 figure = "cells_added"
 max = 30
@@ -137,4 +137,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 90
+max = 68

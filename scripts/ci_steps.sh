@@ -1,55 +1,84 @@
 #!/usr/bin/env bash
-# Runs each continuous-integration step, keeps going after a failure, and ends
-# with one summary line.
+# Runs the continuous-integration steps in three streams side by side, keeps going after a failure, and
+# ends with one summary line.
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/results
 
+# A stream takes 4 cores and the lane's checks after placement 2, 14 in all. Each stream prints into its
+# own file, which is shown when the stream ends, so that the lines keep one order whatever ends first.
 step() {
   local name=$1
   shift
   local start=$(date +%s)
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name  $(( $(date +%s) - start )) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name  $(( $(date +%s) - start )) s"
-    tail -25 "build/ci/$name.log"
-  fi
+  local verdict=PASS
+  "$@" > "build/ci/$name.log" 2>&1 || verdict=FAIL
+  echo "$verdict  $name  $(( $(date +%s) - start )) s" | tee -a build/ci/results
+  [ $verdict = PASS ] || tail -25 "build/ci/$name.log"
 }
 
-# REFERENCE MODEL AGAINST ITS OWN VECTORS
-step model model/check_model.sh
+function_check() {
+  local config=$1
+  local only=$2
+  step function-$config signoff run signoff/$config.toml --only $only -j 4 --out build/signoff/ci-function-$config
+}
 
-# SIGN-OFF: FUNCTION
-step function-ppg_lane signoff run signoff/ppg_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-ppg_lane
-step function-ppg_top signoff run signoff/ppg_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-ppg_top
+# SIGN-OFF: FUNCTION OF THE LANE, ITS 1.25 GHZ GRADE AND THE ECO1 CONFIGURATIONS
+lane_stream() {
+  step model model/check_model.sh
+  function_check ppg_lane lock,design,bench,mutants,coverage
+  function_check ppg_lane_1g25 lock,design,bench
+  step patched-copy make ECO=eco1 build/eco1/src/applied
+  function_check ppg_lane_eco1 lock,design
+  function_check ppg_top_eco1 lock,design,bench
+}
 
-# SIGN-OFF: THE 1.25 GHZ GRADE'S CONFIGURATIONS AND ITS BENCH AT 800 PS
-step function-ppg_lane_1g25 signoff run signoff/ppg_lane_1g25.toml --only lock,design,bench --out build/signoff/ci-function-ppg_lane_1g25
-step function-ppg_top_1g25 signoff run signoff/ppg_top_1g25.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top_1g25
+# SIGN-OFF: FUNCTION OF THE TOP AND ITS 1.25 GHZ GRADE AT 800 PS
+top_stream() {
+  function_check ppg_top lock,design,bench,mutants,coverage
+  function_check ppg_top_1g25 lock,design,bench
+}
 
-# SIGN-OFF: THE ECO1 CONFIGURATIONS, AND THE TOP'S BENCH ON THE PATCHED COPY
-step patched-copy make ECO=eco1 build/eco1/src/applied
-step function-ppg_lane_eco1 signoff run signoff/ppg_lane_eco1.toml --only lock,design --out build/signoff/ci-function-ppg_lane_eco1
-step function-ppg_top_eco1 signoff run signoff/ppg_top_eco1.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top_eco1
+# FLOW THROUGH PLACEMENT, THE TOP'S SYNTHESIS AND EARLY SIGN-OFF
+# The top's synthesis reads the lane's timing views, so it takes the lane on to routing first. The
+# 1.25 GHz grade's ECO1 checks follow here, since the flow ends well before the function checks.
+flow_stream() {
+  step place-ppg_lane make THREADS=4 place-ppg_lane
+  lane_checks > build/ci/lane_checks.out &
+  step synth-ppg_top make THREADS=4 synth-ppg_top
+  step early-ppg_top signoff run signoff/ppg_top.toml --early build/ppg_top/1_synth.v -j 4 --out build/signoff/ci-early-ppg_top
+  wait
 
-# SIGN-OFF: THE ECO1 CONFIGURATIONS OF THE 1.25 GHZ GRADE, AND THE TOP'S BENCH ON ITS PATCHED COPY AT 800 PS
-step patched-copy-1g25 make GRADE=1g25 ECO=eco1 build/1g25/eco1/src/applied
-step function-ppg_lane_1g25_eco1 signoff run signoff/ppg_lane_1g25_eco1.toml --only lock,design --out build/signoff/ci-function-ppg_lane_1g25_eco1
-step function-ppg_top_1g25_eco1 signoff run signoff/ppg_top_1g25_eco1.toml --only lock,design,bench --out build/signoff/ci-function-ppg_top_1g25_eco1
+  step patched-copy-1g25 make GRADE=1g25 ECO=eco1 build/1g25/eco1/src/applied
+  function_check ppg_lane_1g25_eco1 lock,design
+  function_check ppg_top_1g25_eco1 lock,design,bench
+}
 
-# FLOW THROUGH PLACEMENT AND ITS CHECKS
-step place-ppg_lane make place-ppg_lane
-step floorplan-ppg_lane make check-ppg_lane EARLY_STAGE=7_scan_stitch
-step equivalence-ppg_lane make equivalence-ppg_lane EQUIVALENCE_STAGE=7_scan_stitch
-step early-ppg_lane make early-ppg_lane EARLY_STAGE=7_scan_stitch
-step synth-ppg_top make synth-ppg_top
-step early-ppg_top signoff run signoff/ppg_top.toml --early build/ppg_top/1_synth.v --out build/signoff/ci-early-ppg_top
+# LANE CHECKS ON THE PLACED DATABASE
+# With -o their make takes the placed database as it stands and leaves the lane's stamps to the top's
+# make, which goes on from them at the same time.
+lane_checks() {
+  local placed=build/ppg_lane/7_scan_stitch
+  step floorplan-ppg_lane make -o $placed.odb THREADS=2 check-ppg_lane EARLY_STAGE=7_scan_stitch
+  step equivalence-ppg_lane make -o $placed.odb THREADS=2 equivalence-ppg_lane EQUIVALENCE_STAGE=7_scan_stitch
+  step early-ppg_lane signoff run signoff/ppg_lane.toml --early $placed.def -j 2 --out build/signoff/ci-early-ppg_lane
+}
 
+lane_stream > build/ci/lane_stream.out &
+lane=$!
+top_stream > build/ci/top_stream.out &
+top=$!
+flow_stream > build/ci/flow_stream.out &
+flow=$!
+
+wait $lane
+cat build/ci/lane_stream.out
+wait $top
+cat build/ci/top_stream.out
+wait $flow
+cat build/ci/flow_stream.out build/ci/lane_checks.out
+
+passed=$(grep -c '^PASS' build/ci/results)
+failed=$(grep -c '^FAIL' build/ci/results)
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -28,20 +28,24 @@ lane_stream() {
   step model model/check_model.sh
   function_check ppg_lane lock,design,bench,mutants,coverage
   function_check ppg_lane_1g25 lock,design,bench
-  step patched-copy make ECO=eco1 build/eco1/src/applied
   function_check ppg_lane_eco1 lock,design
   function_check ppg_top_eco1 lock,design,bench
 }
 
-# SIGN-OFF: FUNCTION OF THE TOP AND ITS 1.25 GHZ GRADE AT 800 PS
+# SIGN-OFF: FUNCTION OF THE TOP, ITS 1.25 GHZ GRADE AT 800 PS AND THE ECO2 TOP
+# ECO1's patched copy is made first here, since the lane stream's ECO1 checks and ECO2's copy both read
+# it and only one make may write it.
 top_stream() {
+  step patched-copy make ECO=eco1 build/eco1/src/applied
   function_check ppg_top lock,design,bench,mutants,coverage
   function_check ppg_top_1g25 lock,design,bench
+  step patched-copy-eco2 make ECO=eco2 build/eco2/src/applied
+  function_check ppg_top_eco2 lock,design,bench
 }
 
 # FLOW THROUGH PLACEMENT, THE TOP'S SYNTHESIS AND EARLY SIGN-OFF
 # The top's synthesis reads the lane's timing views, so it takes the lane on to routing first. The
-# 1.25 GHz grade's ECO1 checks follow here, since the flow ends well before the function checks.
+# 1.25 GHz grade's ECO1 and ECO2 checks follow here, since the flow ends well before the function checks.
 flow_stream() {
   step place-ppg_lane make THREADS=4 place-ppg_lane
   lane_checks > build/ci/lane_checks.out &
@@ -52,6 +56,8 @@ flow_stream() {
   step patched-copy-1g25 make GRADE=1g25 ECO=eco1 build/1g25/eco1/src/applied
   function_check ppg_lane_1g25_eco1 lock,design
   function_check ppg_top_1g25_eco1 lock,design,bench
+  step patched-copy-1g25-eco2 make GRADE=1g25 ECO=eco2 build/1g25/eco2/src/applied
+  function_check ppg_top_1g25_eco2 lock,design
 }
 
 # LANE CHECKS ON THE PLACED DATABASE

@@ -507,10 +507,11 @@ was corrected for all of them.
        (``make check-floorplan``) measures each spare flop's distance to its
        leaf buffer on the final database and fails on its bad input, which
        moves one ``clk_axi`` spare flop 30 um. ``make check-clocks`` passes on
-       release 1.4. At 1.1667 GHz every spare flop lies within 15.2 um of its
-       leaf buffer. At both 1.25 GHz tops one ``clk_axi`` spare flop lies
-       20.8 um from it along x and y, and the check fails there; that is
-       open.
+       release 1.4. In release 1.4 one ``clk_axi`` spare flop of both
+       1.25 GHz tops lay 20.8 um from its leaf buffer. From release 1.4.1
+       each spare flop joins the nearest leaf of its own tree after the
+       trees are built, and the check passes at every level of both grades
+       (run record "Release 1.4.1: the spare base closed").
    * - S3
      - Every ``axi_rdata`` bit also carries the staging words from
        ``clk_core`` in one ``clk_core`` period. ECO1's read paths had

@@ -106,7 +106,8 @@ ppg_top_SDC ?= constraints/ppg_top$(SUFFIX).func.sdc
 ppg_top_SHIFT_SDC ?= constraints/ppg_top$(if $(ECO),_$(ECO)).shift.sdc
 ppg_top_VIEWS_SDC ?= constraints/ppg_top$(SUFFIX).views.sdc
 ppg_top_CLOCKS := clk_core tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3
-LANE_VIEWS := $(BUILD)/ppg_lane/views
+# ECO2 changes the top alone, so it takes ECO1's lane of its grade.
+LANE_VIEWS := $(if $(filter eco2,$(ECO)),build$(if $(GRADE),/$(GRADE))/eco1,$(BUILD))/ppg_lane/views
 ppg_top_MACRO_LEFS := $(SRAM_LEF) $(LANE_VIEWS)/ppg_lane.lef
 ppg_top_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_slow.lib
 ppg_top_MACRO_GDS := $(LANE_VIEWS)/ppg_lane.gds
@@ -117,8 +118,9 @@ ppg_top_CLOCK_LAYERS := M4-M7
 ppg_top_PLACE_DENSITY := 0.50
 
 # A level's functional SDC reads the level's own constraints and the grade's figures, so a stage depends
-# on all three files.
-sdc_files = $(sort $($(1)_SDC) constraints/$(1).func.sdc $(GRADE_FILE))
+# on all three files. ECO2's constraints also read ECO1's.
+sdc_files = $(sort $($(1)_SDC) constraints/$(1).func.sdc $(GRADE_FILE) \
+	$(if $(filter eco2,$(ECO)),$(wildcard constraints/$(1)_eco1.func.sdc constraints/$(1)$(SUFFIX:_eco2=_eco1).func.sdc)))
 
 # STAGES
 # Each stage reads the database of the one before and writes its own. A stage

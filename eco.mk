@@ -165,6 +165,33 @@ check-spare-skip-bad: $(RELEASED)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
 check-bad-inputs: check-error-word-bad check-bench-bad check-spare-skip-bad
 .PHONY: check-error-word check-error-word-bad check-bench-bad check-spare-skip-bad
 else
+# METAL-ONLY STAGE
+# ECO2 starts from the ECO1 top of its grade as routed. The patch stage maps the changed cones onto the
+# spare cells' types, and 3_spares binds them to free spares, routes the nets whose pins changed and
+# writes the final files. A spare gate is taken only within SPARE_REACH um of its inputs' drivers and
+# loads, which spans the three spare groups in the register file (42 um apart on release 1.4).
+ECO_BASE := $(RELEASED)/eco1/ppg_top
+SPARE_REACH := 60
+
+$(BUILD)/ppg_top/stamps/patch: $(ECO_BASE)/final.v $(BUILD)/ppg_top/1_synth.v flow/spare_map.py flow/eco_patch.py \
+		$(ppg_top_MACRO_LIBS) FORCE
+	$(call stamp,$(SYNTH_LIBS))
+$(BUILD)/ppg_top/spare_patch.tcl: $(BUILD)/ppg_top/stamps/patch
+	@echo "ppg_top: patch"
+	@mkdir -p $(BUILD)/ppg_top/logs
+	@python3 flow/spare_map.py $(ECO_BASE)/final.v $(BUILD)/ppg_top/1_synth.v ppg_top $@ "scan_out*" \
+		$(SYNTH_LIBS) $(ppg_top_MACRO_LIBS) > $(BUILD)/ppg_top/logs/patch.log 2>&1 \
+		|| { tail -20 $(BUILD)/ppg_top/logs/patch.log; exit 1; }
+	@grep -v '^  ' $(BUILD)/ppg_top/logs/patch.log
+
+$(BUILD)/ppg_top/stamps/3_spares: $(ECO_BASE)/final.odb $(BUILD)/ppg_top/spare_patch.tcl $(FLOW_COMMON) flow/spare_eco.tcl \
+		$(call sdc_files,ppg_top) $(ppg_top_FAST_MACRO_LIBS) FORCE
+	$(call stamp,$(call layout_settings,ppg_top) $(SPARE_REACH))
+$(addprefix $(BUILD)/ppg_top/,3_spares.odb final.odb final.def final.v final.spef) &: $(BUILD)/ppg_top/stamps/3_spares
+	$(call layout_stage,ppg_top,3_spares,../../eco1/ppg_top/final.odb,spare_eco,$(call corner_env,ppg_top) \
+		SPARE_PATCH=$(BUILD)/ppg_top/spare_patch.tcl SPARE_REACH=$(SPARE_REACH) ECO=$(ECO))
+	@cat $(BUILD)/ppg_top/reports/spares.txt
+
 # BAD INPUT
 # The marker test marker_loops, on an RTL copy whose marker once keeps a second mark, must fail on the
 # number of marker pulses.

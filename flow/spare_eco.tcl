@@ -1,0 +1,460 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(SPARE_PATCH)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set reach [expr {$::env(SPARE_REACH) * $units}]
+set prefix $::env(ECO)
+
+# Names in the database keep a register's bus brackets escaped.
+proc db_name {name} {
+  return [string map {\[ \\[ \] \\]} $name]
+}
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "cell $name is not in the layout"
+  }
+  return $inst
+}
+proc find_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [db_name $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  error "net $name is not in the layout"
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc um {value} {
+  return [format %.1f [expr {$value / double($::units)}]]
+}
+
+# Pin sets of every signal net, to find the nets that the binding changes
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+set start_pins [dict create]
+set start_wires [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+    set wire [$net getWire]
+    dict set start_wires [$net getName] [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count] [$wire getLength]]}]
+  }
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# FREE SPARES
+# A spare is free while every input but a flop's scan and clock pins sits on
+# a tie cell and its output drives nothing but the scan chain.
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g(\d+)_([a-z]+?)\d*$} [$inst getName] -> group kind] || [string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set is_free 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isInputSignal] && !($kind eq "flop" && $pin in {SI SE CLK}) && ![tie_driven $net]} {
+      set is_free 0
+    }
+    if {[$iterm isOutputSignal] && $kind ne "flop" && [llength [$net getITerms]] > 1} {
+      set is_free 0
+    }
+  }
+  if {$is_free} {
+    dict lappend free $kind $inst
+  }
+}
+dict for {kind insts} $free {
+  puts "free spares $kind [llength $insts]"
+}
+
+# Nearest free spare of a kind, for the target place and the clock tree
+# given, taken out of the free list
+proc through_buffers {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(CK)?(BUF|INV|HB)} [[$cell getMaster] getName]] || [[$cell findITerm A] getNet] eq "NULL"} {
+      return $net
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+proc take_spare {kind target {tree ""}} {
+  global free reach
+  lassign $target x y
+  set best ""
+  foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+    if {$tree ne "" && [through_buffers [[$inst findITerm CLK] getNet]] ne $tree} {
+      continue
+    }
+    lassign [centre $inst] sx sy
+    set gap [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $inst]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > $reach} {
+    set near [expr {$best eq "" ? "none" : "the nearest lies [um [lindex $best 0]] um away"}]
+    error "no free $kind spare within $::env(SPARE_REACH) um of ([um $x], [um $y]) um: $near"
+  }
+  lassign $best gap inst
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+  $inst setDoNotTouch 0
+  return [list $inst $gap]
+}
+
+# Place of a source: its driver, the bound spare or the new register
+proc source_place {source} {
+  global bound
+  lassign $source kind name
+  switch $kind {
+    net {
+      set driver [[find_net $name] getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      return [centre [$driver getInst]]
+    }
+    new - gate {
+      return [centre [dict get $bound $name]]
+    }
+  }
+  return ""
+}
+proc mean_place {places} {
+  set places [lsearch -all -inline -not -exact $places ""]
+  set count [llength $places]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double($count))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double($count))}]]
+}
+
+# Net of a source once bound
+proc source_net {source} {
+  global bound outputs
+  lassign $source kind name
+  switch $kind {
+    net {
+      return [find_net $name]
+    }
+    new {
+      return [[[dict get $bound $name] findITerm QN] getNet]
+    }
+    gate {
+      return [dict get $outputs $name]
+    }
+  }
+  error "source $source has no net"
+}
+
+# Binds a tree of spare gates, inputs first, each to the free spare nearest
+# its inputs' drivers and, for the tree's last gate, its loads
+set bound [dict create]
+set outputs [dict create]
+set used {}
+proc bind_tree {gates last_loads role} {
+  global bound outputs used prefix block
+  foreach gate $gates {
+    lassign $gate id kind pins
+    set places {}
+    foreach {pin source} $pins {
+      lappend places [source_place $source]
+    }
+    if {$id eq [lindex [lindex $gates end] 0]} {
+      lappend places {*}$last_loads
+    }
+    set target [mean_place $places]
+    lassign [take_spare $kind $target] inst gap
+    dict set bound $id $inst
+    foreach {pin source} $pins {
+      if {[lindex $source 0] eq "tie"} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect [source_net $source]
+    }
+    set net [odb::dbNet_create $block "${prefix}_[$inst getName]"]
+    [$inst findITerm Y] connect $net
+    dict set outputs $id $net
+    lappend used [list [$inst getName] [[$inst getMaster] getName] $role [um $gap]]
+  }
+}
+
+# WAYS
+# Of the proved ways for each changed input, the one whose join net has the
+# most setup slack before the change is taken, so that the join stays off
+# the critical paths.
+extract_parasitics -ext_model_file $rules -for_timing
+set chosen [dict create]
+foreach way $spare_ways {
+  lassign $way index point way_index cost depth join_net moved output gates
+  set driver [[find_net $join_net] getFirstOutput]
+  set slack 1e9
+  if {$driver ne "NULL"} {
+    set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+  }
+  puts "way $way_index of [lindex $point 1]: join $join_net, $cost gates, slack $slack"
+  if {![dict exists $chosen $index] || $cost < [lindex [dict get $chosen $index] 0]
+      || ($cost == [lindex [dict get $chosen $index] 0] && $slack > [lindex [dict get $chosen $index] 1])} {
+    dict set chosen $index [list $cost $slack $way]
+  }
+}
+# NEW REGISTERS
+# Each new register is a free spare flop on the clock tree of a released
+# register of its clock, nearest the drivers of its D cone. It keeps its
+# clock leaf, scan enable and place in the chain.
+foreach register $spare_registers {
+  lassign $register name peer output gates
+  set tree [through_buffers [[[find_inst $peer] findITerm CLK] getNet]]
+  set places {}
+  foreach gate $gates {
+    foreach {pin source} [lindex $gate 2] {
+      if {[lindex $source 0] eq "net"} {
+        lappend places [source_place $source]
+      }
+    }
+  }
+  lassign [take_spare flop [mean_place $places] $tree] flop gap
+  dict set bound $name $flop
+  lappend used [list [$flop getName] [[$flop getMaster] getName] "register $name" [um $gap]]
+  puts "register $name is spare flop [$flop getName] on [[[$flop findITerm CLK] getNet] getName]"
+}
+foreach register $spare_registers {
+  lassign $register name peer output gates
+  set flop [dict get $bound $name]
+  bind_tree $gates [list [centre $flop]] "D of $name"
+  set d [$flop findITerm D]
+  $d disconnect
+  $d connect [source_net $output]
+}
+
+# CHANGED REGISTER INPUTS
+set joins {}
+dict for {index entry} $chosen {
+  lassign $entry cost slack way
+  lassign $way index point way_index cost depth join_net moved output gates
+  set loads {}
+  set load_places {}
+  foreach load $moved {
+    lassign $load cell pin
+    set iterm [[find_inst $cell] findITerm $pin]
+    lappend loads $iterm
+    lappend load_places [centre [$iterm getInst]]
+  }
+  bind_tree $gates $load_places "join of [lindex $point 1] at $join_net"
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [source_net $output]
+  }
+  lappend joins [list [lindex $point 1] $join_net $slack]
+}
+
+# CHANGED NETS
+proc changed_nets {} {
+  global start_pins
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net])} {
+      lappend changed $name
+    }
+  }
+  return [lsort $changed]
+}
+
+# Wires of the changed nets are taken up and routed again. Every other net
+# is held under dont_touch, so that the router keeps its wires and cures an
+# antenna on a changed net with bridges of metal alone.
+proc route_nets {names} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [lsearch -exact -sorted $names [$net getName]] < 0 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/$::env(STAGE).drc.rpt -verbose 1 -bridge_antennas
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+set changed [changed_nets]
+puts "ECO: [llength $changed] nets with new pins"
+route_nets $changed
+
+# HOLD
+# A hold miss at an endpoint of the new logic takes a free spare hold buffer
+# (or a spare buffer) in front of that endpoint, and the nets are routed again.
+proc endpoint_pins {} {
+  global bound spare_registers chosen
+  set pins {}
+  foreach register $spare_registers {
+    lappend pins [[dict get $bound [lindex $register 0]] findITerm D]
+  }
+  dict for {index entry} $chosen {
+    lassign [lindex $entry 2] index point
+    lappend pins [[find_inst [lindex $point 1]] findITerm [lindex $point 2]]
+  }
+  return $pins
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+for {set round 0} {$round < 3} {incr round} {
+  extract_parasitics -ext_model_file $rules -for_timing
+  set missed {}
+  foreach iterm [endpoint_pins] {
+    set slack [get_property [get_pins [pin_name $iterm]] slack_min]
+    if {$slack < 0} {
+      lappend missed [list $iterm $slack]
+    }
+  }
+  if {[llength $missed] == 0} {
+    break
+  }
+  foreach entry $missed {
+    lassign $entry iterm slack
+    set kind hold
+    if {[catch {take_spare hold [centre [$iterm getInst]]} taken]} {
+      set kind buf
+      set taken [take_spare buf [centre [$iterm getInst]]]
+    }
+    lassign $taken buffer gap
+    set net [$iterm getNet]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    set new_net [odb::dbNet_create $block "${prefix}_[$buffer getName]"]
+    [$buffer findITerm Y] connect $new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend used [list [$buffer getName] [[$buffer getMaster] getName] "hold of [pin_name $iterm] at $slack ps" [um $gap]]
+  }
+  set changed [changed_nets]
+  route_nets $changed
+}
+
+# CHECKS
+# Every cell keeps its master, orientation and place.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    error "cell $name was added"
+  }
+  if {[dict get $start_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    error "cell $name was moved or resized"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+  error "cells were removed"
+}
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  set now [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count] [$wire getLength]]}]
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $now} {
+    lappend rerouted $name
+  }
+}
+set antennas [check_antennas -report_file $::env(REPORTS)/$::env(STAGE).antenna.txt]
+drt::check_drc -output_file $::env(REPORTS)/$::env(STAGE).drc.rpt
+
+# REPORT
+extract_parasitics -ext_model_file $rules -for_timing
+set report [open $::env(REPORTS)/spares.txt w]
+puts $report "spare cells used [llength $used], reach $::env(SPARE_REACH) um"
+puts $report [format "  %-24s %-22s %8s  %s" cell master distance role]
+foreach entry $used {
+  lassign $entry name master role gap
+  puts $report [format "  %-24s %-22s %5s um  %s" $name $master $gap $role]
+}
+puts $report "joins"
+foreach join $joins {
+  lassign $join point join_net slack
+  puts $report "  $point at $join_net, setup slack there before the change $slack ps"
+}
+puts $report "endpoints of the new logic"
+foreach iterm [endpoint_pins] {
+  set pin [get_pins [pin_name $iterm]]
+  puts $report [format "  %-40s setup %8.1f ps  hold %8.1f ps" [pin_name $iterm] [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+puts $report "nets with new pins [llength $changed]"
+close [open $::env(REPORTS)/spare_paths.txt w]
+foreach iterm [endpoint_pins] {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -to [get_pins [pin_name $iterm]] -fields {fanout cap slew} -digits 1 >> $::env(REPORTS)/spare_paths.txt
+  }
+}
+foreach name $changed {
+  puts $report "  $name"
+}
+set others [lmap name $rerouted {expr {[lsearch -exact -sorted $changed $name] < 0 ? $name : [continue]}}]
+puts $report "nets whose wires changed [llength $rerouted], of them without new pins [llength $others]"
+foreach name $others {
+  puts $report "  $name"
+}
+puts $report "antenna violations $antennas"
+close $report
+puts [exec cat $::env(REPORTS)/spares.txt]
+
+# FILES
+set results $::env(RESULTS)
+write_db $::env(STAGE_OUT)
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $results/final.v
+extract_parasitics -ext_model_file $rules
+write_spef $results/final.spef
+extract_parasitics -ext_model_file $rules -for_timing
+set parasitics_ready 1
+source $::env(FLOW_DIR)/report.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -18,12 +18,21 @@ RESET_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(RESET_STAGE).v
 CHECK_STAGE ?= final
 CHECK_TOP_NETLIST ?= $(BUILD)/ppg_top/$(CHECK_STAGE).v
 CHECK_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).v
-CHECK_TOP_SPEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).spef
-CHECK_LANE_SPEF ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).spef
 CHECK_TOP_DB ?= $(BUILD)/ppg_top/$(CHECK_STAGE).odb
 CHECK_LANE_DB ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).odb
 CHECK_LANE_VIEWS ?= $(BUILD)/ppg_lane/views
 CHECK_TOP_DEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).def
+
+# PARASITICS
+# The final layouts are timed with the hand-off parasitics, which are
+# extracted from the final DEF as sign-off extracts them. The router's own
+# final.spef gives the wires about 10% more capacitance, and read the
+# 1.25 GHz ECO top 21 ps worse than sign-off on a path inside the top. One
+# model serves every corner. The check fails on a file older than its
+# netlist, so make them with the views after every layout run.
+check_spef = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/views/$(1)_slow.spef,$(BUILD)/$(1)/$(CHECK_STAGE).spef)
+CHECK_TOP_SPEF ?= $(call check_spef,ppg_top)
+CHECK_LANE_SPEF ?= $(call check_spef,ppg_lane)
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT names get copies of
@@ -156,9 +165,9 @@ check-cells: $(CHECKS)/cells/ppg_lane.log $(CHECKS)/cells/ppg_top.log
 # FLOORPLAN AND SPARE CELLS
 # The floorplan check of the flow, on each level's final database, where it
 # also measures each spare flop's distance to its leaf buffer. The released
-# lane must read 62% rounded (at most 62.4%). An ECO lane adds its cells to
+# lane may fill at most 62.40% of its core. An ECO lane adds its cells to
 # that base and is held to the cell script's band, 62% +/- 1.
-CHECK_UTILIZATION_LIMIT := $(if $(ECO),63.0)
+CHECK_UTILIZATION_LIMIT := $(if $(ECO),63.00)
 $(CHECKS)/floorplan/%.log: FORCE
 	@mkdir -p $(@D)
 	@$(call check_layout,scripts/check_floorplan.tcl,$(call layout_env,$*) CHECK_UTILIZATION_LIMIT=$(CHECK_UTILIZATION_LIMIT) \
@@ -190,6 +199,7 @@ check-bad-inputs: $(CHECK_CELLS)
 	@sed -f tests/checks/reset_undriven_bvalid.sed $(RESET_TOP_NETLIST) > $(BAD)/reset_top.v
 	@$(call reset_run,$(BAD)/reset_top.v,$(RESET_LANE_NETLIST),$(BAD)/reset.log)
 	@$(call check_layout,scripts/flat_timing.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/flat_loaded_output.tcl),$(BAD)/flat.log)
+	@$(call check_layout,scripts/flat_timing.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/flat_unclocked_register.tcl),$(BAD)/flat_untimed.log)
 	@$(call check_layout,scripts/window.tcl,$(call window_settings,ppg_lane.func.slow,tests/checks/window_loaded_bit.tcl),$(BAD)/window.log)
 	@$(call check_layout,scripts/window.tcl,$(call window_settings,ppg_top.func.fast,tests/checks/window_late_top_fclk.tcl),$(BAD)/window_top.log)
 	@$(call check_layout,scripts/clock_tree.tcl,$(call timing_settings,ppg_lane.func.slow,tests/checks/clock_late_flop.tcl),$(BAD)/clocks.log)
@@ -200,6 +210,6 @@ check-bad-inputs: $(CHECK_CELLS)
 		echo $$? > $(BAD)/south_pins.log.status
 	@$(call check_layout,scripts/check_floorplan.tcl,$(call layout_env,ppg_top) STAGE_IN=$(CHECK_TOP_DB) \
 		CHECK_EDIT=tests/checks/floorplan_far_spare_flop.tcl,$(BAD)/floorplan.log)
-	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log window.log window_top.log clocks.log clocks_axi.log cells.log south_pins.log floorplan.log)
+	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/,scan.log reset.log flat.log flat_untimed.log window.log window_top.log clocks.log clocks_axi.log cells.log south_pins.log floorplan.log)
 
 .PHONY: checks check-bad-inputs window-reports check-floorplan $(CHECK_TARGETS)

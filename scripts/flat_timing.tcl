@@ -37,6 +37,35 @@ foreach {kind result} [list setup $setup hold $hold] {
     lappend faults "negative $kind slack"
   }
 }
+
+# UNTIMED ENDPOINTS
+# Only the output port of a clock may end no timed path. Registers behind a
+# clock gate that passes no rising edge would leave their paths untimed
+# while the worst slack still looks right.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set untimed {}
+set listing [exec mktemp]
+check_setup -verbose -unconstrained_endpoints > $listing
+set text [exec cat $listing]
+file delete $listing
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match *unconstrained* $name] || [string match {*[: ]*} $name]} {
+    continue
+  }
+  if {$name ni $clock_ports} {
+    lappend untimed $name
+  }
+}
+if {[llength $untimed] > 0} {
+  lappend faults "[llength $untimed] endpoints untimed, first [lindex $untimed 0]"
+}
+
 if {!$::clock_tree_built} {
   lappend faults "no clock tree ([join $::unbuilt {, }])"
 }

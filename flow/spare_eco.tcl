@@ -182,25 +182,119 @@ proc source_net {source} {
   error "source $source has no net"
 }
 
-# Binds a tree of spare gates, inputs first, each to the free spare nearest
-# its inputs' drivers and, for the tree's last gate, its loads
+# Own place of a gate of a tree: the mean of its inputs' drivers and, for the
+# tree's last gate, its loads. An input from a gate not yet bound counts at
+# the place given.
+proc gate_target {gate gates last_loads {unbound ""}} {
+  global bound
+  set places {}
+  foreach {pin source} [lindex $gate 2] {
+    if {[lindex $source 0] eq "gate" && ![dict exists $bound [lindex $source 1]]} {
+      lappend places $unbound
+    } else {
+      lappend places [source_place $source]
+    }
+  }
+  if {[lindex $gate 0] eq [lindex [lindex $gates end] 0]} {
+    lappend places {*}$last_loads
+  }
+  return [mean_place $places]
+}
+
+# Free spares of one group for the given gates of a tree: the group nearest
+# their targets whose spares each lie within reach of their gate's own
+# target, taken out of the free list, or an empty dict
+proc take_group {part gates last_loads} {
+  global free reach
+  set members [dict create]
+  dict for {kind insts} $free {
+    foreach inst $insts {
+      regexp {^spare_g(\d+)_} [$inst getName] -> group
+      dict lappend members $group [list $kind $inst]
+    }
+  }
+  set best ""
+  dict for {group entries} $members {
+    set picked [dict create]
+    set places {}
+    foreach gate $part {
+      set kind [lindex $gate 1]
+      set left [lsearch -all -inline -index 0 -exact $entries $kind]
+      set taken [expr {[dict exists $picked $kind] ? [llength [dict get $picked $kind]] : 0}]
+      if {$taken >= [llength $left]} {
+        set picked ""
+        break
+      }
+      dict lappend picked $kind [lindex $left $taken 1]
+      lappend places [centre [lindex $left $taken 1]]
+    }
+    if {$picked eq ""} {
+      continue
+    }
+    set centre [mean_place $places]
+    set total 0
+    set taken [dict create]
+    foreach gate $part {
+      set kind [lindex $gate 1]
+      set index [expr {[dict exists $taken $kind] ? [dict get $taken $kind] : 0}]
+      dict set taken $kind [expr {$index + 1}]
+      lassign [centre [lindex [dict get $picked $kind] $index]] sx sy
+      lassign [gate_target $gate $gates $last_loads $centre] tx ty
+      set gap [expr {abs($sx - $tx) + abs($sy - $ty)}]
+      if {$gap > $reach} {
+        set total ""
+        break
+      }
+      set total [expr {$total + $gap}]
+    }
+    if {$total ne "" && ($best eq "" || $total < [lindex $best 0])} {
+      set best [list $total $picked]
+    }
+  }
+  if {$best eq ""} {
+    return [dict create]
+  }
+  dict for {kind insts} [lindex $best 1] {
+    foreach inst $insts {
+      dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+      $inst setDoNotTouch 0
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Binds a tree of spare gates, inputs first. The tree goes into one spare
+# group where one group within reach holds all its kinds, so that no wire
+# of the tree runs between groups. Otherwise the gates nearest the output
+# share a group, as many as one group holds, and each other gate takes the
+# free spare nearest its own inputs.
 set bound [dict create]
 set outputs [dict create]
 set used {}
 proc bind_tree {gates last_loads role} {
   global bound outputs used prefix block
+  set group [dict create]
+  set grouped {}
+  for {set first 0} {$first < [llength $gates] - 1} {incr first} {
+    set group [take_group [lrange $gates $first end] $gates $last_loads]
+    if {[dict size $group]} {
+      set grouped [lmap gate [lrange $gates $first end] {lindex $gate 0}]
+      break
+    }
+  }
   foreach gate $gates {
     lassign $gate id kind pins
-    set places {}
-    foreach {pin source} $pins {
-      lappend places [source_place $source]
+    if {$id in $grouped} {
+      set inst [lindex [dict get $group $kind] 0]
+      dict set group $kind [lrange [dict get $group $kind] 1 end]
+      dict set bound $id $inst
+      lassign [centre $inst] sx sy
+      lassign [gate_target $gate $gates $last_loads [centre $inst]] tx ty
+      set gap [expr {abs($sx - $tx) + abs($sy - $ty)}]
+    } else {
+      lassign [take_spare $kind [gate_target $gate $gates $last_loads]] inst gap
+      dict set bound $id $inst
     }
-    if {$id eq [lindex [lindex $gates end] 0]} {
-      lappend places {*}$last_loads
-    }
-    set target [mean_place $places]
-    lassign [take_spare $kind $target] inst gap
-    dict set bound $id $inst
     foreach {pin source} $pins {
       if {[lindex $source 0] eq "tie"} {
         continue
@@ -239,8 +333,94 @@ foreach way $spare_ways {
 # Each new register is a free spare flop on the clock tree of a released
 # register of its clock, nearest the drivers of its D cone. It keeps its
 # clock leaf, scan enable and place in the chain.
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrivals {}
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value]} {
+      lappend arrivals $value
+    }
+  }
+  return [tcl::mathfunc::max 0 {*}$arrivals]
+}
+
+# Depth of each source of a tree, in gates from the tree's output
+proc tree_depths {output gates {level 0} {depths {}}} {
+  if {[lindex $output 0] ne "gate"} {
+    set key [lrange $output 0 1]
+    if {![dict exists $depths $key] || [dict get $depths $key] < $level} {
+      dict set depths $key $level
+    }
+    return $depths
+  }
+  set gate [lsearch -inline -index 0 -exact $gates [lindex $output 1]]
+  foreach {pin source} [lindex $gate 2] {
+    if {[lindex $source 0] ne "tie"} {
+      set depths [tree_depths $source $gates [expr {$level + 1}] $depths]
+    }
+  }
+  return $depths
+}
+
+# Of the register's equally small trees, the one whose latest input is
+# shallowest, then the next latest, is taken. The new register's own output
+# counts at the arrival of its peer's output.
+proc choose_tree {peer trees} {
+  set peer_arrival 0
+  foreach iterm [[find_inst $peer] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set peer_arrival [pin_arrival $iterm]
+    }
+  }
+  set arrivals [dict create]
+  foreach tree $trees {
+    dict for {source depth} [tree_depths {*}$tree] {
+      if {[dict exists $arrivals $source]} {
+        continue
+      }
+      lassign $source kind name
+      set arrival $peer_arrival
+      if {$kind eq "net"} {
+        set driver [[find_net $name] getFirstOutput]
+        set arrival [expr {$driver eq "NULL" ? 0 : [pin_arrival $driver]}]
+      }
+      dict set arrivals $source $arrival
+    }
+  }
+  set latest [lsort -real -decreasing -stride 2 -index 1 $arrivals]
+  set best ""
+  foreach tree $trees {
+    set depths [tree_depths {*}$tree]
+    set rank [lmap {source arrival} $latest {expr {[dict exists $depths $source] ? [dict get $depths $source] : 0}}]
+    if {$best eq "" || [ranks_before $rank [lindex $best 0]]} {
+      set best [list $rank $tree]
+    }
+  }
+  foreach {source arrival} $latest {
+    puts [format "  input %-40s arrival %7.1f ps" [lindex $source 1] $arrival]
+  }
+  puts "  tree of [llength $trees] taken with depths [lindex $best 0], latest input first"
+  return [lindex $best 1]
+}
+proc ranks_before {first second} {
+  foreach a $first b $second {
+    if {$a != $b} {
+      return [expr {$a < $b}]
+    }
+  }
+  return 0
+}
+
+set chosen_trees [dict create]
 foreach register $spare_registers {
-  lassign $register name peer output gates
+  lassign $register name peer trees
+  puts "register $name"
+  dict set chosen_trees $name [choose_tree $peer $trees]
+}
+foreach register $spare_registers {
+  lassign $register name peer trees
+  lassign [dict get $chosen_trees $name] output gates
   set tree [through_buffers [[[find_inst $peer] findITerm CLK] getNet]]
   set places {}
   foreach gate $gates {
@@ -256,7 +436,8 @@ foreach register $spare_registers {
   puts "register $name is spare flop [$flop getName] on [[[$flop findITerm CLK] getNet] getName]"
 }
 foreach register $spare_registers {
-  lassign $register name peer output gates
+  lassign $register name peer trees
+  lassign [dict get $chosen_trees $name] output gates
   set flop [dict get $bound $name]
   bind_tree $gates [list [centre $flop]] "D of $name"
   set d [$flop findITerm D]

@@ -72,9 +72,10 @@ def gate_value(kind, values, width_mask):
     raise ValueError(kind)
 
 
-def networks(inputs, ties):
+def networks(inputs, ties, first=None):
     """Cheapest tree for each function of the inputs: {function: (cost, tree)},
-    where a tree is ("in", index), ("tie", value) or (kind, [trees])"""
+    where a tree is ("in", index), ("tie", value) or (kind, [trees]). Among
+    trees of one cost, the one with input first shallowest is kept."""
     count = len(inputs)
     rows = 1 << count
     width_mask = (1 << rows) - 1
@@ -87,10 +88,13 @@ def networks(inputs, ties):
         variables.append(bits)
     best = {}
     by_cost = {0: {}}
+    depths = {}
     for index, bits in enumerate(variables):
         if bits not in best:
             best[bits] = (0, ("in", index))
             by_cost[0][bits] = ("in", index)
+            depths[bits] = tuple(0 if other == index else -1 for other in range(count))
+    absent = tuple(-1 for _ in range(count))
     for cost in range(1, MAX_GATES + 1):
         by_cost[cost] = {}
         for kind in KINDS:
@@ -100,21 +104,30 @@ def networks(inputs, ties):
             for split in splits(cost - 1, len(pins)):
                 choices = []
                 for pin, pin_cost in zip(pins, split):
-                    options = list(by_cost[pin_cost].items())
+                    options = [(bits, tree, depths[bits]) for bits, tree in by_cost[pin_cost].items()]
                     if pin_cost == 0 and pin in tie_values:
                         tie = tie_values[pin]
-                        options.append((width_mask if tie else 0, ("tie", tie)))
+                        options.append((width_mask if tie else 0, ("tie", tie), absent))
                     choices.append(options)
                 for combination in itertools.product(*choices):
-                    if all(tree[0] == "tie" for _, tree in combination):
+                    if all(tree[0] == "tie" for _, tree, _ in combination):
                         continue
-                    value = gate_value(kind, [bits for bits, _ in combination], width_mask)
-                    if value in best:
+                    value = gate_value(kind, [bits for bits, _, _ in combination], width_mask)
+                    if value in best and (first is None or best[value][0] < cost):
                         continue
-                    tree = (kind, [tree for _, tree in combination])
+                    depth = tuple(max(part[index] for _, _, part in combination) for index in range(count))
+                    depth = tuple(level + 1 if level >= 0 else -1 for level in depth)
+                    if value in best and depth_rank(depth, first) >= depth_rank(depths[value], first):
+                        continue
+                    tree = (kind, [tree for _, tree, _ in combination])
                     best[value] = (cost, tree)
                     by_cost[cost][value] = tree
-    return best, width_mask
+                    depths[value] = depth
+    return best, width_mask, depths
+
+
+def depth_rank(depth, first):
+    return (depth[first], max(depth), sum(level for level in depth if level > 0))
 
 
 def splits(total, parts):
@@ -129,17 +142,21 @@ def splits(total, parts):
 NETWORK_CACHE = {}
 
 
-def cheapest(care, value, count, ties):
-    """The cheapest spare tree over count inputs that gives value wherever care is set"""
-    key = count
+def cheapest(care, value, count, ties, first=None):
+    """The cheapest spare tree over count inputs that gives value wherever care
+    is set, with input first as shallow as the cost allows"""
+    key = (count, first)
     if key not in NETWORK_CACHE:
-        NETWORK_CACHE[key] = networks(list(range(count)), ties)
-    best, _ = NETWORK_CACHE[key]
+        NETWORK_CACHE[key] = networks(list(range(count)), ties, first)
+    best, _, depths = NETWORK_CACHE[key]
     found = None
     for bits, (cost, tree) in best.items():
-        if (bits ^ value) & care == 0 and (found is None or cost < found[0]):
-            found = (cost, tree)
-    return found
+        if (bits ^ value) & care:
+            continue
+        rank = (cost,) + (depth_rank(depths[bits], first) if first is not None else ())
+        if found is None or rank < found[0]:
+            found = (rank, tree)
+    return None if found is None else (found[0][0], found[1])
 
 
 # CONES
@@ -215,9 +232,15 @@ class Patch:
             if leaf is None or leaf[0] != "net":
                 return []
             mapped.append(leaf[1])
+        # A matched net may be one of several buffered copies, so the gate is
+        # looked for among the readers of every released net of its signature.
         readers = None
         for released_net in mapped:
-            cells = {cell for cell, _ in self.loads.get(released_net, []) if not cell.startswith("spare_")}
+            copies = {released_net}
+            bits = self.released.value(released_net)
+            if bits not in (0, MASK):
+                copies.update(self.signatures.get(bits, []))
+            cells = {cell for copy in copies for cell, _ in self.loads.get(copy, []) if not cell.startswith("spare_")}
             readers = cells if readers is None else readers & cells
         found = []
         for reader in sorted(readers or []):
@@ -628,16 +651,28 @@ def main():
         result = cheapest((1 << rows) - 1, table, len(order), ties)
         if result is None:
             raise SystemExit(f"no tree of {MAX_GATES} spare gates gives the D of {name}")
-        cost, tree = result
-        gates_out = []
-        output = tree_gates(tree, order, gates_out, f"d{len(registers)}")
+        cost = result[0]
+
+        # Trees of that cost with each input in turn as shallow as it can be,
+        # so that the stage can keep the latest input near the flop
+        trees = []
+        for first in range(len(order)):
+            tree = cheapest((1 << rows) - 1, table, len(order), ties, first)[1]
+            if tree not in trees:
+                trees.append(tree)
+        alternatives = []
+        for tree in trees:
+            gates_out = []
+            output = tree_gates(tree, order, gates_out, f"d{len(registers)}t{len(alternatives)}")
+            alternatives.append((output, gates_out))
         clock = pins.get("CLK")
         peers = sorted(other for other, (other_master, other_pins) in patched.cells.items()
                        if other in released.cells and other_pins.get("CLK") == clock and patched.is_register(other))
         if not peers:
             raise SystemExit(f"new register {name} has no released register on its clock {clock}")
-        registers.append((name, peers[0], output, gates_out))
-        print(f"register {name}: D of {len(order)} inputs in {cost} spare gates, clock beside {peers[0]}")
+        registers.append((name, peers[0], alternatives))
+        print(f"register {name}: D of {len(order)} inputs in {cost} spare gates ({len(alternatives)} trees), "
+              f"clock beside {peers[0]}")
 
     # CHANGED REGISTER INPUTS
     for index, (point, net) in enumerate(changed):
@@ -695,10 +730,13 @@ def main():
             out.write(f"  {kind} {masters[kind]}\n")
         out.write("}\n")
         out.write("set spare_registers {\n")
-        for name, peer, output, gates_out in registers:
-            out.write(f"  {{{{{name}}} {{{peer}}} {tcl_source(output)} {{\n")
-            for gate_id, kind, pins in gates_out:
-                out.write(f"    {{{gate_id} {kind} {{{' '.join(f'{pin} {tcl_source(source)}' for pin, source in pins.items())}}}}}\n")
+        for name, peer, alternatives in registers:
+            out.write(f"  {{{{{name}}} {{{peer}}} {{\n")
+            for output, gates_out in alternatives:
+                out.write(f"    {{{tcl_source(output)} {{\n")
+                for gate_id, kind, pins in gates_out:
+                    out.write(f"      {{{gate_id} {kind} {{{' '.join(f'{pin} {tcl_source(source)}' for pin, source in pins.items())}}}}}\n")
+                out.write("    }}\n")
             out.write("  }}\n")
         out.write("}\n")
         out.write("set spare_ways {\n")

@@ -169,8 +169,8 @@ check-bad-inputs: check-error-word-bad check-bench-bad check-spare-skip-bad
 else
 # METAL-ONLY STAGE
 # ECO2 starts from the ECO1 top of its grade as routed. The patch stage maps the changed cones onto the
-# spare cells' types, and 3_spares binds them to free spares, routes the nets whose pins changed and
-# writes the final files. A spare gate is taken only within SPARE_REACH um of its inputs' drivers and
+# spare cells' types, and 3_spares binds them to free spares and takes up the wires of the nets whose
+# pins changed. A spare gate is taken only within SPARE_REACH um of its inputs' drivers and
 # loads, which spans the three spare groups in the register file (42 um apart on release 1.4).
 ECO_BASE := $(RELEASED)/eco1/ppg_top
 SPARE_REACH := 60
@@ -189,9 +189,23 @@ $(BUILD)/ppg_top/spare_patch.tcl: $(BUILD)/ppg_top/stamps/patch
 $(BUILD)/ppg_top/stamps/3_spares: $(ECO_BASE)/final.odb $(BUILD)/ppg_top/spare_patch.tcl $(FLOW_COMMON) flow/spare_eco.tcl \
 		$(call sdc_files,ppg_top) $(ppg_top_FAST_MACRO_LIBS) FORCE
 	$(call stamp,$(call layout_settings,ppg_top) $(SPARE_REACH))
-$(addprefix $(BUILD)/ppg_top/,3_spares.odb final.odb final.def final.v final.spef) &: $(BUILD)/ppg_top/stamps/3_spares
+$(addprefix $(BUILD)/ppg_top/3_spares,.odb .def .nets .record) &: $(BUILD)/ppg_top/stamps/3_spares
 	$(call layout_stage,ppg_top,3_spares,../../eco1/ppg_top/final.odb,spare_eco,$(call corner_env,ppg_top) \
 		SPARE_PATCH=$(BUILD)/ppg_top/spare_patch.tcl SPARE_REACH=$(SPARE_REACH) ECO=$(ECO))
+
+# 4_wires routes the changed nets in a session of its own in which every other net is special, so
+# that no other wire moves, and 5_final checks, reports and writes the final files.
+$(BUILD)/ppg_top/stamps/4_wires: $(addprefix $(BUILD)/ppg_top/3_spares,.def .nets) flow/spare_route.tcl FORCE
+	$(call stamp,$(call layout_settings,ppg_top))
+$(BUILD)/ppg_top/4_wires.odb: $(BUILD)/ppg_top/stamps/4_wires
+	$(call layout_stage,ppg_top,4_wires,3_spares.def,spare_route,SPARE_NETS=$(BUILD)/ppg_top/3_spares.nets)
+
+$(BUILD)/ppg_top/stamps/5_final: $(BUILD)/ppg_top/4_wires.odb $(BUILD)/ppg_top/3_spares.record $(FLOW_COMMON) \
+		flow/spare_final.tcl $(call sdc_files,ppg_top) $(ppg_top_FAST_MACRO_LIBS) FORCE
+	$(call stamp,$(call layout_settings,ppg_top))
+$(addprefix $(BUILD)/ppg_top/,5_final.odb final.odb final.def final.v final.spef) &: $(BUILD)/ppg_top/stamps/5_final
+	$(call layout_stage,ppg_top,5_final,4_wires.odb,spare_final,$(call corner_env,ppg_top) \
+		SPARE_RECORD=$(BUILD)/ppg_top/3_spares.record SPARE_REACH=$(SPARE_REACH))
 	@cat $(BUILD)/ppg_top/reports/spares.txt
 
 # BAD INPUT

@@ -479,38 +479,11 @@ proc changed_nets {} {
   return [lsort $changed]
 }
 
-# Wires of the changed nets are taken up and routed again. Every other net
-# is held under dont_touch, so that the router keeps its wires and cures an
-# antenna on a changed net with bridges of metal alone.
-proc route_nets {names} {
-  set block [ord::get_db_block]
-  set held {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [lsearch -exact -sorted $names [$net getName]] < 0 && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS)/$::env(STAGE).drc.rpt -verbose 1 -bridge_antennas
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-}
-set changed [changed_nets]
-puts "ECO: [llength $changed] nets with new pins"
-route_nets $changed
-
 # HOLD
-# A hold miss at an endpoint of the new logic takes a free spare hold buffer
-# (or a spare buffer) in front of that endpoint, and the nets are routed again.
+# Hold at the endpoints of the new logic is estimated before routing, with
+# the changed nets unwired, which makes their arrivals early. A miss takes a
+# free spare hold buffer (or a spare buffer) in front of that endpoint. The
+# final stage times the routed nets and stops on a miss that remains.
 proc endpoint_pins {} {
   global bound spare_registers chosen
   set pins {}
@@ -526,41 +499,28 @@ proc endpoint_pins {} {
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-for {set round 0} {$round < 3} {incr round} {
-  extract_parasitics -ext_model_file $rules -for_timing
-  set missed {}
-  foreach iterm [endpoint_pins] {
-    set slack [get_property [get_pins [pin_name $iterm]] slack_min]
-    if {$slack < 0} {
-      lappend missed [list $iterm $slack]
-    }
+extract_parasitics -ext_model_file $rules -for_timing
+foreach iterm [endpoint_pins] {
+  set slack [get_property [get_pins [pin_name $iterm]] slack_min]
+  puts "hold estimate [pin_name $iterm] $slack"
+  if {$slack >= 0} {
+    continue
   }
-  if {[llength $missed] == 0} {
-    break
+  if {[catch {take_spare hold [centre [$iterm getInst]]} taken]} {
+    set taken [take_spare buf [centre [$iterm getInst]]]
   }
-  foreach entry $missed {
-    lassign $entry iterm slack
-    set kind hold
-    if {[catch {take_spare hold [centre [$iterm getInst]]} taken]} {
-      set kind buf
-      set taken [take_spare buf [centre [$iterm getInst]]]
-    }
-    lassign $taken buffer gap
-    set net [$iterm getNet]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    set new_net [odb::dbNet_create $block "${prefix}_[$buffer getName]"]
-    [$buffer findITerm Y] connect $new_net
-    $iterm disconnect
-    $iterm connect $new_net
-    lappend used [list [$buffer getName] [[$buffer getMaster] getName] "hold of [pin_name $iterm] at $slack ps" [um $gap]]
-  }
-  set changed [changed_nets]
-  route_nets $changed
+  lassign $taken buffer gap
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [$iterm getNet]
+  set new_net [odb::dbNet_create $block "${prefix}_[$buffer getName]"]
+  [$buffer findITerm Y] connect $new_net
+  $iterm disconnect
+  $iterm connect $new_net
+  lappend used [list [$buffer getName] [[$buffer getMaster] getName] "hold of [pin_name $iterm] at $slack ps" [um $gap]]
 }
 
-# CHECKS
+# CELLS
 # Every cell keeps its master, orientation and place.
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -574,68 +534,29 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $start_cells]} {
   error "cells were removed"
 }
-set rerouted {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  set now [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count] [$wire getLength]]}]
-  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $now} {
-    lappend rerouted $name
-  }
-}
-set antennas [check_antennas -report_file $::env(REPORTS)/$::env(STAGE).antenna.txt]
-drt::check_drc -output_file $::env(REPORTS)/$::env(STAGE).drc.rpt
 
-# REPORT
-extract_parasitics -ext_model_file $rules -for_timing
-set report [open $::env(REPORTS)/spares.txt w]
-puts $report "spare cells used [llength $used], reach $::env(SPARE_REACH) um"
-puts $report [format "  %-24s %-22s %8s  %s" cell master distance role]
-foreach entry $used {
-  lassign $entry name master role gap
-  puts $report [format "  %-24s %-22s %5s um  %s" $name $master $gap $role]
-}
-puts $report "joins"
-foreach join $joins {
-  lassign $join point join_net slack
-  puts $report "  $point at $join_net, setup slack there before the change $slack ps"
-}
-puts $report "endpoints of the new logic"
-foreach iterm [endpoint_pins] {
-  set pin [get_pins [pin_name $iterm]]
-  puts $report [format "  %-40s setup %8.1f ps  hold %8.1f ps" [pin_name $iterm] [get_property $pin slack_max] [get_property $pin slack_min]]
-}
-puts $report "nets with new pins [llength $changed]"
-close [open $::env(REPORTS)/spare_paths.txt w]
-foreach iterm [endpoint_pins] {
-  foreach delay {max min} {
-    report_checks -path_delay $delay -to [get_pins [pin_name $iterm]] -fields {fanout cap slew} -digits 1 >> $::env(REPORTS)/spare_paths.txt
-  }
-}
+# FILES FOR THE ROUTING
+# The wires of the nets whose pins changed are taken up. The routing stage
+# reads the DEF, the final stage the start's wires and the binding's record.
+set changed [changed_nets]
+puts "ECO: [llength $changed] nets with new pins"
 foreach name $changed {
-  puts $report "  $name"
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
-set others [lmap name $rerouted {expr {[lsearch -exact -sorted $changed $name] < 0 ? $name : [continue]}}]
-puts $report "nets whose wires changed [llength $rerouted], of them without new pins [llength $others]"
-foreach name $others {
-  puts $report "  $name"
-}
-puts $report "antenna violations $antennas"
-close $report
-puts [exec cat $::env(REPORTS)/spares.txt]
-
-# FILES
 set results $::env(RESULTS)
+set out [open $results/3_spares.nets w]
+puts $out [join $changed \n]
+close $out
+set out [open $results/3_spares.record w]
+puts $out [list set start_wires $start_wires]
+puts $out [list set start_cells $start_cells]
+puts $out [list set used $used]
+puts $out [list set joins $joins]
+puts $out [list set endpoints [lmap iterm [endpoint_pins] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+puts $out [list set changed $changed]
+close $out
+write_def $results/3_spares.def
 write_db $::env(STAGE_OUT)
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $results/final.v
-extract_parasitics -ext_model_file $rules
-write_spef $results/final.spef
-extract_parasitics -ext_model_file $rules -for_timing
-set parasitics_ready 1
-source $::env(FLOW_DIR)/report.tcl
-report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -224,7 +224,22 @@ check-bench-bad: $(ECO_SRC)/applied
 	echo 0 > ../bench.log.status
 	@sh scripts/verdict.sh --bad $(BAD)/bench.log
 
-check-bad-inputs: check-bench-bad
-.PHONY: check-bench-bad
+# The binding with a reach of 1 um, within which no spare of any kind lies, must stop on the first
+# spare that it looks for and name it.
+check-spare-reach-bad: $(ECO_BASE)/final.odb $(BUILD)/ppg_top/spare_patch.tcl
+	@rm -rf $(BAD)/reach
+	@mkdir -p $(BAD)/reach
+	@$(call layout_env,ppg_top) $(call corner_env,ppg_top) STAGE=3_spares STAGE_IN=$(ECO_BASE)/final.odb \
+		STAGE_OUT=$(BAD)/reach/3_spares.odb RESULTS=$(BAD)/reach REPORTS=$(BAD)/reach \
+		SPARE_PATCH=$(BUILD)/ppg_top/spare_patch.tcl SPARE_REACH=1 ECO=$(ECO) \
+		$(LAYOUT_CMD) flow/spare_eco.tcl > $(BAD)/reach/3_spares.log 2>&1; \
+	line=$$(grep -m1 -o 'no free [a-z]* spare within 1 um of .*' $(BAD)/reach/3_spares.log); \
+	if [ -n "$$line" ] && [ ! -e $(BAD)/reach/3_spares.def ]; then echo "$$line  FAIL"; echo "0 passed, 1 failed"; \
+	else echo "reach of 1 um: the binding did not stop  pass"; echo "1 passed, 0 failed"; fi > $(BAD)/spare_reach.log; \
+	echo 0 > $(BAD)/spare_reach.log.status
+	@sh scripts/verdict.sh --bad $(BAD)/spare_reach.log
+
+check-bad-inputs: check-bench-bad check-spare-reach-bad
+.PHONY: check-bench-bad check-spare-reach-bad
 endif
 endif

@@ -108,10 +108,11 @@ keep = ["base_layers", "outline", "ports", "pins", "pin_order"]
 reason = "a metal-only change binds free spare cells of the base; no cell is added, removed, moved or resized"
 
 # ECO SIZE
-# On the release 1.4 base the binding takes 9 spare cells (a flop and 8 gates) and changes the pins of 37
-# nets: the 8 gates' outputs, the 7 released nets that the new gates and loads read or leave, the flop's
-# scan net and the 21 tie nets whose inputs were taken. A metal-only change keeps every other wire, so nets
-# rerouted is held to those 37. No cell may come, go, move or change size.
+# On the release 1.4.1 base the binding takes 9 spare cells (a flop and 8 gates) at both grades and
+# changes the pins of 37 nets: the 8 gates' outputs, the 7 released nets that the new gates read or
+# whose loads they take over, the spare flop's scan output, which now also feeds the logic, and the 21
+# tie nets whose inputs (20 gate inputs and the flop's D) were taken. The router holds every other
+# wire, so nets rerouted is held to those 37. No cell may come, go, move or change size.
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -208,6 +208,16 @@ $(addprefix $(BUILD)/ppg_top/,5_final.odb final.odb final.def final.v final.spef
 		SPARE_RECORD=$(BUILD)/ppg_top/3_spares.record SPARE_REACH=$(SPARE_REACH))
 	@cat $(BUILD)/ppg_top/reports/spares.txt
 
+# PICTURE
+# The ECO2 top around its change: the spare cells that it uses in red and the wires of every net whose
+# routing differs from the ECO1 top's in blue, with the count of those nets in spare_wires.txt
+$(BUILD)/ppg_top/reports/spare_wires.png: $(BUILD)/ppg_top/final.def $(ECO_BASE)/final.def flow/spare_wires_picture.py
+	$(STREAM_CMD) -rd def_file=$< -rd start_def=$(ECO_BASE)/final.def -rd lefs="$(CELL_LEFS) $(ppg_top_MACRO_LEFS)" \
+		-rd image=$@ -r flow/spare_wires_picture.py > $(BUILD)/ppg_top/reports/spare_wires.txt
+	@head -1 $(BUILD)/ppg_top/reports/spare_wires.txt
+eco-picture: $(BUILD)/ppg_top/reports/spare_wires.png
+.PHONY: eco-picture
+
 # BAD INPUT
 # The marker test marker_loops, on an RTL copy whose marker once keeps a second mark, must fail on the
 # number of marker pulses.

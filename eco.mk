@@ -167,6 +167,57 @@ check-spare-skip-bad: $(RELEASED)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
 check-bad-inputs: check-error-word-bad check-bench-bad check-spare-skip-bad
 .PHONY: check-error-word check-error-word-bad check-bench-bad check-spare-skip-bad
 else
+# METAL-ONLY STAGE
+# ECO2 starts from the ECO1 top of its grade as routed. The patch stage maps the changed cones onto the
+# spare cells' types, and 3_spares binds them to free spares and takes up the wires of the nets whose
+# pins changed. A spare gate is taken only within SPARE_REACH um of its inputs' drivers and
+# loads, which spans the three spare groups in the register file (42 um apart on release 1.4).
+ECO_BASE := $(RELEASED)/eco1/ppg_top
+SPARE_REACH := 60
+
+$(BUILD)/ppg_top/stamps/patch: $(ECO_BASE)/final.v $(BUILD)/ppg_top/1_synth.v flow/spare_map.py flow/eco_patch.py \
+		$(ppg_top_MACRO_LIBS) FORCE
+	$(call stamp,$(SYNTH_LIBS))
+$(BUILD)/ppg_top/spare_patch.tcl: $(BUILD)/ppg_top/stamps/patch
+	@echo "ppg_top: patch"
+	@mkdir -p $(BUILD)/ppg_top/logs
+	@python3 flow/spare_map.py $(ECO_BASE)/final.v $(BUILD)/ppg_top/1_synth.v ppg_top $@ "scan_out*" \
+		$(SYNTH_LIBS) $(ppg_top_MACRO_LIBS) > $(BUILD)/ppg_top/logs/patch.log 2>&1 \
+		|| { tail -20 $(BUILD)/ppg_top/logs/patch.log; exit 1; }
+	@grep -v '^  ' $(BUILD)/ppg_top/logs/patch.log
+
+$(BUILD)/ppg_top/stamps/3_spares: $(ECO_BASE)/final.odb $(BUILD)/ppg_top/spare_patch.tcl $(FLOW_COMMON) flow/spare_eco.tcl \
+		$(call sdc_files,ppg_top) $(ppg_top_FAST_MACRO_LIBS) FORCE
+	$(call stamp,$(call layout_settings,ppg_top) $(SPARE_REACH))
+$(addprefix $(BUILD)/ppg_top/3_spares,.odb .def .nets .record) &: $(BUILD)/ppg_top/stamps/3_spares
+	$(call layout_stage,ppg_top,3_spares,../../eco1/ppg_top/final.odb,spare_eco,$(call corner_env,ppg_top) \
+		SPARE_PATCH=$(BUILD)/ppg_top/spare_patch.tcl SPARE_REACH=$(SPARE_REACH) ECO=$(ECO))
+
+# 4_wires routes the changed nets in a session of its own in which every other net is special, so
+# that no other wire moves, and 5_final checks, reports and writes the final files.
+$(BUILD)/ppg_top/stamps/4_wires: $(addprefix $(BUILD)/ppg_top/3_spares,.def .nets) flow/spare_route.tcl FORCE
+	$(call stamp,$(call layout_settings,ppg_top))
+$(BUILD)/ppg_top/4_wires.odb: $(BUILD)/ppg_top/stamps/4_wires
+	$(call layout_stage,ppg_top,4_wires,3_spares.def,spare_route,SPARE_NETS=$(BUILD)/ppg_top/3_spares.nets)
+
+$(BUILD)/ppg_top/stamps/5_final: $(BUILD)/ppg_top/4_wires.odb $(BUILD)/ppg_top/3_spares.record $(FLOW_COMMON) \
+		flow/spare_final.tcl $(call sdc_files,ppg_top) $(ppg_top_FAST_MACRO_LIBS) FORCE
+	$(call stamp,$(call layout_settings,ppg_top))
+$(addprefix $(BUILD)/ppg_top/,5_final.odb final.odb final.def final.v final.spef) &: $(BUILD)/ppg_top/stamps/5_final
+	$(call layout_stage,ppg_top,5_final,4_wires.odb,spare_final,$(call corner_env,ppg_top) \
+		SPARE_RECORD=$(BUILD)/ppg_top/3_spares.record SPARE_REACH=$(SPARE_REACH))
+	@cat $(BUILD)/ppg_top/reports/spares.txt
+
+# PICTURE
+# The ECO2 top around its change: the spare cells that it uses in red and the wires of every net whose
+# routing differs from the ECO1 top's in blue, with the count of those nets in spare_wires.txt
+$(BUILD)/ppg_top/reports/spare_wires.png: $(BUILD)/ppg_top/final.def $(ECO_BASE)/final.def flow/spare_wires_picture.py
+	$(STREAM_CMD) -rd def_file=$< -rd start_def=$(ECO_BASE)/final.def -rd lefs="$(CELL_LEFS) $(ppg_top_MACRO_LEFS)" \
+		-rd image=$@ -r flow/spare_wires_picture.py > $(BUILD)/ppg_top/reports/spare_wires.txt
+	@head -1 $(BUILD)/ppg_top/reports/spare_wires.txt
+eco-picture: $(BUILD)/ppg_top/reports/spare_wires.png
+.PHONY: eco-picture
+
 # BAD INPUT
 # The marker test marker_loops, on an RTL copy whose marker once keeps a second mark, must fail on the
 # number of marker pulses.
@@ -183,7 +234,22 @@ check-bench-bad: $(ECO_SRC)/applied
 	echo 0 > ../bench.log.status
 	@sh scripts/verdict.sh --bad $(BAD)/bench.log
 
-check-bad-inputs: check-bench-bad
-.PHONY: check-bench-bad
+# The binding with a reach of 1 um, within which no spare of any kind lies, must stop on the first
+# spare that it looks for and name it.
+check-spare-reach-bad: $(ECO_BASE)/final.odb $(BUILD)/ppg_top/spare_patch.tcl
+	@rm -rf $(BAD)/reach
+	@mkdir -p $(BAD)/reach
+	@$(call layout_env,ppg_top) $(call corner_env,ppg_top) STAGE=3_spares STAGE_IN=$(ECO_BASE)/final.odb \
+		STAGE_OUT=$(BAD)/reach/3_spares.odb RESULTS=$(BAD)/reach REPORTS=$(BAD)/reach \
+		SPARE_PATCH=$(BUILD)/ppg_top/spare_patch.tcl SPARE_REACH=1 ECO=$(ECO) \
+		$(LAYOUT_CMD) flow/spare_eco.tcl > $(BAD)/reach/3_spares.log 2>&1; \
+	line=$$(grep -m1 -o 'no free [a-z]* spare within 1 um of .*' $(BAD)/reach/3_spares.log); \
+	if [ -n "$$line" ] && [ ! -e $(BAD)/reach/3_spares.def ]; then echo "$$line  FAIL"; echo "0 passed, 1 failed"; \
+	else echo "reach of 1 um: the binding did not stop  pass"; echo "1 passed, 0 failed"; fi > $(BAD)/spare_reach.log; \
+	echo 0 > $(BAD)/spare_reach.log.status
+	@sh scripts/verdict.sh --bad $(BAD)/spare_reach.log
+
+check-bad-inputs: check-bench-bad check-spare-reach-bad
+.PHONY: check-bench-bad check-spare-reach-bad
 endif
 endif

@@ -128,7 +128,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ppg_top_1g25_eco1.func.sdc"
+      "constraints/ppg_top_1g25_eco2.func.sdc"
     ]
   },
   "goal": {

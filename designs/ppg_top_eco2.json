@@ -128,7 +128,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ppg_top_eco1.func.sdc"
+      "constraints/ppg_top_eco2.func.sdc"
     ]
   },
   "goal": {

@@ -1,16 +1,19 @@
 include = "signoff/ppg_top_eco2.limits.toml"
 design = "designs/ppg_top_eco2.json"
 
-# The layout files, [frozen] and the goals come with the metal-only stage.
+[files]
+synth = "build/eco2/ppg_top/1_synth.v"
+def = "build/eco2/ppg_top/final.def"
+gds = "build/eco2/ppg_top/final.gds"
 
-# ECO2 adds no port and no crossing, so ECO1's constraints serve it.
+# ECO2 adds no port and no crossing, so its constraints are ECO1's.
 [[mode]]
 name = "func"
-sdc = ["constraints/ppg_top_eco1.func.sdc"]
+sdc = ["constraints/ppg_top_eco2.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ppg_top_eco1.shift.sdc"]
+sdc = ["constraints/ppg_top_eco2.shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -94,3 +97,38 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every access is a full 32-bit word, so the byte-address bits are ignored, as the interface specification states"
+
+# FROZEN
+# ECO2 is made in metal alone on the ECO1 top of the grade as routed: the base layers (every cell, fill
+# and tie cells included, with its master and place), the outline, the ports, the pins and their order
+# are the ECO1 top's.
+[frozen]
+start = "build/eco1/ppg_top/final.def"
+keep = ["base_layers", "outline", "ports", "pins", "pin_order"]
+reason = "a metal-only change binds free spare cells of the base; no cell is added, removed, moved or resized"
+
+# ECO SIZE
+# On the release 1.4.1 base the binding takes 9 spare cells (a flop and 8 gates) at both grades and
+# changes the pins of 37 nets: the 8 gates' outputs, the 7 released nets that the new gates read or
+# whose loads they take over, the spare flop's scan output, which now also feeds the logic, and the 21
+# tie nets whose inputs (20 gate inputs and the flop's D) were taken. The router holds every other
+# wire, so nets rerouted is held to those 37. No cell may come, go, move or change size.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 37

@@ -888,9 +888,14 @@ The ECO1 tops of release 1.4 have this shape in both grades:
      - ``u_regs._2815_``, ``u_axi._368_`` (AO32 each)
      - OR5 tree under ``u_regs._2806_``
 
-The read path's slack through the join is to be confirmed on the release
-1.4.1 run, at both grades, from the timing of the ECO1 tops. It must cover
-one spare gate and its wire, 50 to 110 ps at SS.
+On the release 1.4.1 base the join sits in that OR tree (``u_regs._1219_``
+at 1.1667 GHz, ``u_regs._1212_`` at 1.25 GHz), with 870 ps and 808 ps of
+setup slack at SS before the change, so one spare gate and its wire (50 to
+110 ps) fit many times over. With the spares bound and routed, sign-off's
+slack check reads +107.4 ps and +64.6 ps at ``axi_rdata[1]``. The read
+paths that do carry the staging words are ECO1's: +19.7 ps (bit 0) and
++41.4 ps (bit 7) at 857 ps, +5.1 ps and +18.1 ps at 800 ps on that base
+(``make ECO=eco1 eco-paths``), too little for any spare gate.
 
 Where the marker is cut. The marker runs through four ``clk_core`` flops in
 the pattern store, ``address_marker``, ``sram_marker``, ``read_marker`` and
@@ -905,3 +910,27 @@ New logic: one ``clk_axi`` flop for the bit, its load and reset, the read
 term, and the gate in front of ``sram_marker``. No ``clk_core`` flop is
 added. The bit crosses to ``clk_core`` as the loop registers do, on a timed
 path between the two synchronous clocks.
+
+The change in metal. ``make ECO=eco2 ppg_top`` synthesizes the patched top as
+ECO1's is and starts from the ECO1 top's final database:
+
+* ``flow/spare_map.py`` finds the changed points as ECO1's patch script
+  does and maps them onto the spare types only. A changed register input
+  gets a small join inside its released cone, and each way is proved equal
+  to the patched netlist by SAT. The new register is a spare flop, whose
+  ``QN`` the synthesized logic already expects.
+* Stage ``3_spares`` (``flow/spare_eco.tcl``) binds each gate to the nearest
+  free spare of its type within 60 um, a tree's gates within one group where
+  one holds them, and the register to a free spare flop of the ``clk_axi``
+  tree that is already in a scan chain. It lifts ``dont_touch`` on exactly
+  those cells and reconnects their pins. With no spare of a type within
+  reach it stops and names the type and the distance.
+* Stage ``4_wires`` (``flow/spare_route.tcl``) routes only the nets whose
+  pins changed, with every other net's wires held as special wires, and
+  ``5_final`` stops if any other wire, cell, place or size changed, or on a
+  hold miss, which would take a spare hold buffer.
+
+The reach is 60 um because the patch takes three AOI22 in the register
+file, whose three groups hold one each, and the third lies 42 to 53 um from
+its pins.
+

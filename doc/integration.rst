@@ -388,6 +388,19 @@ pattern must allow words i - 1, i and i + 1 for a request made in mid-run,
 as the interface specification states, or make its request before the run's
 start, which puts the error in ``w_0`` exactly.
 
+ECO2 levels
+~~~~~~~~~~~
+
+ECO2 (*Bintulu-PPG interface*, "Marker") lets ``marker_out`` mark only a
+run's first word, chosen by bit 1 of lane 0's ``ERROR`` register. It adds no
+port and changes no lane: ``ppg_top_eco2`` and ``ppg_top_1g25_eco2`` take the
+ECO1 tops' layouts and change only metal, with nine spare cells each (a
+``clk_axi`` spare flop for the bit and eight spare gates) and the 37 nets
+whose pins change. Cells, places, sizes, pins and every other wire are those
+of the ECO1 top. ECO2 is not released: its levels have not been through a
+whole sign-off, and there are no ECO2 hand-off views yet. Until then
+integration takes the ECO1 tops.
+
 Spare cells
 ~~~~~~~~~~~
 

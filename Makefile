@@ -434,13 +434,14 @@ readme-picture: $(BUILD)/ppg_top/reports/layout.png $(BUILD)/ppg_lane/reports/la
 .PHONY: readme-picture
 
 # SPARE PICTURES
-# Each level's final layout with its spare groups in red. The release 1.4 run record's pictures
-# (runs/images/20-spares-lane.png and 20-spares-top.png) are generated here and committed with this rule.
+# Each level's final layout with its spare groups in red. The run records' pictures are generated here
+# and committed with this rule: SPARE_PICTURES=20 gave release 1.4's, and the default release 1.4.1's.
+SPARE_PICTURES ?= 21
 $(BUILD)/%/reports/spares.png: $(BUILD)/%/final.def flow/spare_picture.py
 	$(STREAM_CMD) -rd def_file=$< -rd lefs="$(CELL_LEFS) $($*_MACRO_LEFS)" -rd image=$@ -r flow/spare_picture.py
 spare-pictures: $(BUILD)/ppg_lane/reports/spares.png $(BUILD)/ppg_top/reports/spares.png
-	cp $(BUILD)/ppg_lane/reports/spares.png runs/images/20-spares-lane.png
-	cp $(BUILD)/ppg_top/reports/spares.png runs/images/20-spares-top.png
+	cp $(BUILD)/ppg_lane/reports/spares.png runs/images/$(SPARE_PICTURES)-spares-lane.png
+	cp $(BUILD)/ppg_top/reports/spares.png runs/images/$(SPARE_PICTURES)-spares-top.png
 .PHONY: spare-pictures
 
 # SIGN-OFF

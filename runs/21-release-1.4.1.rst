@@ -1,0 +1,320 @@
+Release 1.4.1: the spare base closed
+====================================
+
+Release 1.4.1 changes the base of both levels in both grades and rebuilds
+ECO1 on it with the same patches. It gives back the margin that release
+1.4's spare cells took, puts every spare flop within 20 um of a leaf of its
+own tree, and brings the lane under 62.40%. One clean checkout with an empty
+build folder, on 15 cores with 8 threads a layout run, made it.
+
+@RUNTABLE@
+
+Causes and fixes
+----------------
+
+*Lane tx_wclk tree.* The tree builder chose its own clusters, levels and
+buffers. The tree reports of the lane's ``9_cts`` databases show what moved
+(buffers counted from the root, the output row's own sub-tree left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Buffers a level, root first
+     - Leaves, sinks a leaf
+     - Flops four buffers deep, five
+     - Latency at the tree, SS
+   * - 1.3, 1.1667 GHz
+     - 1, 4, 10, 111 (BUFx12f)
+     - 111, 33 to 43
+     - 4,228, 0
+     - 155.6 to 161.2 ps
+   * - 1.4, 1.1667 GHz
+     - 1, 2, 22 (19 of them BUFx4), 81, 57
+     - 111, 31 to 43
+     - 2,705, 1,531
+     - 184.1 to 187.3 ps
+   * - 1.4, 1.25 GHz
+     - 1, 4, 9, 196 (BUFx8)
+     - 192
+     - 4,236, 0
+     - 158.8 to 164.5 ps
+   * - 1.4.1, 1.1667 GHz
+     - 1, 3, 9, 96 (BUFx16f)
+     - 93, up to 48
+     - 4,236, 0
+     - 153.2 to 158.8 ps
+   * - 1.4.1, 1.25 GHz
+     - 1, 4, 12, 95 (BUFx16f)
+     - 91, up to 48
+     - 4,236, 0
+     - 155.1 to 159.8 ps
+
+In release 1.4 the 1.1667 GHz lane's root split in two. One half got a
+fifth level of buffers over 40 of the 111 leaves, and the other half was
+padded with 19 BUFx4 delay buffers to balance it, which put the whole tree
+28 ps later. The spare flops did not stand apart: the sinks' spread by
+y was the same to within a few flops a 10 um band, and each spare flop
+joined an ordinary leaf of 38 to 41 sinks. The same builder gave the
+1.25 GHz lane 192 small leaves instead of 111 large ones. Its choice
+switches with small changes of the placement, and fourteen more sinks
+were such a change.
+
+The clock script now sets the structure for ``clk_core`` and ``tx_wclk``:
+clusters of at most 48 sinks within 25 um, and BUFx16f for the root and the
+levels above the leaves. From 4,236 flops over the 125 x 62 um core that
+gives about 90 leaves under three levels. We tried it on the ``8_repair``
+databases of both grades of releases 1.3 (no spares) and 1.4 (spares). All
+four gave four buffer levels to every flop, 90 to 93 leaves and 150.6 to
+160.6 ps at the tree. Cluster sizes of 44 and 56, or leaving the root
+buffer free, still switched between large and small leaves from one
+database to the next.
+
+On the routed lanes of the release run, ``tx_wclk`` reaches its flops in
+155.0 ps at 1.1667 GHz and 152.6 ps at 1.25 GHz at SS (skew 8.9 and 8.2 ps),
+against 152 and 154 ps in release 1.3 and 179 and 158 ps in 1.4. The
+1.25 GHz lane is back at release 1.3's figure. The 1.1667 GHz lane is
+3 ps later than in 1.3 (2.8 ps with the router's extraction); we did not
+try to close that gap, since the top's setup, which it had taken in release
+1.4, is now +17.2 ps against +13.2 ps in 1.3.
+
+*Spare flops on far leaves.* At the 1.25 GHz top ``spare_g7_flop1`` in the
+register file stood where few ``clk_axi`` registers do, and the tree
+builder clustered it with registers 20.8 um off. After the trees each spare
+flop now joins the leaf of its own tree whose buffer lies nearest
+(``flow/spare_clocks.tcl``), never a gated branch.
+
+Every spare flop of the release run lies within 10.4 um of its leaf
+buffer: 7.8 um in the 1.1667 GHz lane, 10.4 um at its top, 9.2 um in the
+1.25 GHz lane and 6.3 um at its top, where ``spare_g7_flop1`` now lies
+5.1 um from its leaf buffer.
+
+*Lane utilization.* The set tree uses 104 buffers instead of 141, most of
+them larger. The lane's cells now take 4,757 um2 where release 1.4's took
+4,790, and its repairs kept their buffer removal. The tie cells stay one to
+an input. Every utilization figure is now given to two decimals, and the
+floorplan check compares the lane against 62.40% at two decimals, where it
+rounded to one before.
+
+*The top's clk_core insertion in release 1.4.* It fell from 344 to 307 ps
+because ``clk_axi`` came earlier, not because of the spares. The top's
+placement differed already before the spare stage (its synthesized netlist
+had changed with the lane's new timing view), so the clock divider's next
+scan flop stood 36 um away instead of 11 um. Repair sized the divider to
+SDFHx4 instead of SDFHx2, and its clock-to-output fell from 102.3 to
+82.8 ps at the tree. The clock script, which delays ``clk_core`` at its
+root until its registers' mean latency is near ``clk_axi``'s, then needed
+one root buffer instead of three (355.4 against 370.3 ps in release 1.3,
+335.4 against 338.0 ps in 1.4), and ``clk_core`` came about 30 ps earlier.
+The tree below the root was in fact 10 ps slower (254 buffers, eight
+levels, against 324 and seven).
+
+*The 1.25 GHz top's cells in release 1.4.* Beyond its 370 spares it had
+1,246 more placed cells than in release 1.3, all setup buffers that were
+kept. The repair after the tree started from -180.0 ps (-139.0 ps in 1.3)
+on lane 0's scan output to ``scan_out[5]``, judged its target out of
+reach, took back its buffering step and removed none of the placement's
+buffers (2,191 removed and 696 inserted in 1.3). The repair at global
+routing then still missed by 73.5 ps and inserted 905 buffers (none in
+1.3). Hold buffers grew by 47 only. In release 1.4.1 that repair starts
+from -122.5 ps and removes 1,348 buffers again.
+
+*ECO1's top patch.* It grew from 94 gates to 145 in release 1.4 because
+the patched netlist was not the same: synthesis read the ECO lane's new
+timing view and grouped the seed zero tests behind ``write_slverr``
+otherwise. The patch script reuses a released net only where its random
+simulation values match, and a 31-input OR is never 0 under even random
+bits, so the released tree could not be taken and the whole tree was
+rebuilt (8 to 61 gates in that cone). Each round now adds 2,048 biased
+patterns to its 4,096 even ones. On release 1.4's inputs the patch falls to
+111 gates, with the same 20 changed points. On the new base it adds 111
+gates and 12 flops at 1.1667 GHz and 104 and 12 at 1.25 GHz.
+
+*The top's synthesized netlist in release 1.4.* It changed with the lane's
+timing view, not with ``set_sense``. Synthesis reads the lane as a Liberty
+cell, so ``is_hierarchical`` is 0 there and the sense was applied before
+and after the change. Four syntheses of the 1.25 GHz top (old and new SDC,
+old and new lane view) gave two netlists, one for each lane view, each
+equal byte for byte to its release's.
+
+*ECO1 lane routing.* The 200 first-pass violations of release 1.4 (24 in
+1.3) lie in one window of the lane (x 37 to 62 um, y 42 to 49 um), and 146
+of the 158 that its report keeps involve the ECO's new nets against
+released ``u_prbs`` nets. None lies near a spare or tie cell. The base lane,
+placed again around the spare groups, is denser there (56.2% of the area
+and 14,071 pins, against 48.1% and 11,694). The router ended with no
+violation. On the new base the first pass met 194, and 426 nets were
+rerouted.
+
+*A fault in the ECO chain trace.* Repair on the new base put a
+``CKINVDCx20`` on a lane scan wire, and the ECO's chain trace, which took
+only BUF, HB and INV cells, stopped there. It now takes clock inverters as
+the scan stitching does.
+
+*Flat timing parasitics.* The project's flat timing check read the
+router's own ``final.spef``, which gives the wires about 10% more
+capacitance than the extraction of the final DEF that sign-off makes and
+the hand-off delivers. That is why release 1.4's 1.25 GHz ECO1 top read
+-11.43 ps at ``u_axi.write_slverr`` in the flat check (a failure that its
+record left out) where sign-off read +9.34 ps on the same path. The own
+timing checks now read the hand-off parasitics and fail on a file older
+than its netlist, and they fail where an endpoint other than a clock
+output is left untimed.
+
+@CHECKS@
+
+Before and after
+----------------
+
+The figures of releases 1.3 and 1.4 are those of their run records. The
+own checks of release 1.4.1 read the hand-off parasitics (see above), so its
+clock and window figures are given as those checks read them; with the
+router's own extraction, as the older columns were read, the same 1.1667 GHz
+layouts give ``tx_wclk`` 154.8 ps in the lane, ``clk_core`` 317.9 ps and
+``clk_axi`` 304.3 ps at the top, a window of -52.4 to +34.5 ps at SS, and
+flat timing +1.59 ps (a run of those checks on the development build of the
+same commit, which gave the same final files byte for byte).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 1.3 / 1.4 / 1.4.1
+     - ``ppg_lane``
+     - ``ppg_top``
+     - ``ppg_lane_1g25``
+     - ``ppg_top_1g25``
+   * - Placed cells
+     - 30,554 / 30,882 / 30,798
+     - 25,409 / 25,408 / 25,168
+     - 30,419 / 30,712 / 30,586
+     - 24,728 / 26,344 / 25,080
+   * - Utilization
+     - 62.1% / 62.43% / 62.35%
+     - not judged
+     - 62.1% / 62.4% / 62.33%
+     - not judged
+   * - Setup, ps (sign-off)
+     - +30.8 / +34.1 / +35.7
+     - +13.2 / +0.9 / +17.2
+     - +31.1 / +28.6 / +28.6
+     - +10.8 / +7.4 / +7.7
+   * - Hold, ps (sign-off)
+     - +9.2 / +10.2 / +8.9
+     - +5.3 / +7.0 / +8.6
+     - +9.2 / +8.5 / +9.5
+     - +8.4 / +9.9 / +8.8
+   * - ``clk_core`` skew, insertion (ps, SS)
+     - 3.5, 100 / 4.1, 103 / 3.1, 102
+     - 29.4, 344 / 25.4, 307 / 21.0, 324
+     - 4.2, 103 / 3.6, 102 / 3.1, 103
+     - 24.7, 325 / 23.4, 306 / 24.4, 325
+   * - ``tx_wclk`` skew, insertion (ps, SS)
+     - 6.8, 152 / 8.5, 179 / 8.9, 155
+     - 6.8, 153 / 8.5, 181 / 8.9, 156
+     - 8.8, 154 / 8.5, 158 / 8.2, 153
+     - 8.7, 155 / 8.5, 159 / 8.2, 154
+   * - ``clk_axi`` skew, insertion (ps, SS)
+     -
+     - 10.8, 335 / 9.0, 292 / 8.3, 314
+     -
+     - 7.0, 313 / 10.4, 312 / 7.4, 309
+   * - Output window, all four lanes, SS and FF (ps)
+     -
+     - -48.1 to +38.4, -21.7 to +24.8 / -55.5 to +38.2, -27.5 to +25.6 /
+       -52.5 to +34.4, -24.6 to +22.6
+     -
+     - -48.3 to +40.8, -22.7 to +25.4 / -45.8 to +41.6, -21.8 to +26.8 /
+       -44.1 to +41.8, -21.8 to +27.1
+   * - Flat timing, func SS setup (ps)
+     -
+     - +8.1 / +0.3 / +3.1
+     -
+     - +4.2 / +20.4 / +24.2
+   * - Power, mW (SRAMs an estimate)
+     - 15.65 / 15.86 / 15.78
+     - 169.53 / 170.16 / 169.88
+     - 16.65 / 16.72 / 16.67
+     - 181.14 / 181.60 / 180.98
+   * - Static IR drop
+     - 0.54% / 0.46% / 0.48%
+     - 0.98% / 1.00% / 0.99%
+     - 0.49% / 0.51% / 0.58%
+     - 1.05% / 1.05% / 1.05%
+   * - Spare flop farthest from its leaf buffer
+     - - / 6.9 / 7.8 um
+     - - / 15.2 / 10.4 um
+     - - / 7.7 / 9.2 um
+     - - / 20.8 / 6.3 um
+   * - Scan chains
+     - 978, 3 x 1,632 / 984, 1,634, 2 x 1,635 / the same
+     - 4 x 1,002 / 4 x 1,007 / the same
+     - as 1.1667 GHz
+     - as 1.1667 GHz
+   * - SLVT share
+     - 8.0% / 8.1% / 8.2%
+     - 12.2% / 10.5% / 12.2%
+     - 9.3% / 9.7% / 8.9%
+     - 13.5% / 12.3% / 13.1%
+
+The rows of the release 1.4 comparison that this release set out to give
+back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+     - 1.4.1
+   * - lane ``tx_wclk`` tree, SS insertion
+     - 152 ps
+     - 179 ps
+     - 155 ps (154.8 ps with the router's extraction)
+   * - ``ppg_top`` setup, sign-off
+     - +13.2 ps
+     - +0.9 ps
+     - +17.2 ps
+   * - flat timing, func SS setup
+     - +8.1 ps
+     - +0.3 ps
+     - +3.1 ps (+1.6 ps with the router's extraction)
+   * - window at SS, low edge (bound -65 ps)
+     - -48.1 ps
+     - -55.5 ps
+     - -52.5 ps
+   * - ``ppg_top_1g25`` placed cells
+     - 24,728
+     - 26,344
+     - 25,080
+   * - ``ppg_top`` ``clk_core`` SS insertion
+     - 344 ps
+     - 307 ps
+     - 324 ps (318 ps with the router's extraction)
+   * - ECO1 top patch, gates (1.1667 GHz)
+     - 94
+     - 145
+     - 111
+   * - ECO1 lane, first-pass route violations, nets rerouted
+     - 24, 58
+     - 200, 485
+     - 194, 426
+   * - lane utilization
+     - 62.1%
+     - 62.43%
+     - 62.35%
+
+
+Paths through ECO1's logic
+--------------------------
+
+@ECOPATHS@
+
+Hand-off
+--------
+
+@HANDOFF@
+
+Still open
+----------
+
+@OPEN@

@@ -317,4 +317,22 @@ Hand-off
 Still open
 ----------
 
-@OPEN@
+* Flat timing at the 1.1667 GHz top reads +3.1 ps at SS (+8.1 ps in
+  release 1.3), on the seed that the register file sends into lane 0
+  (``u_lane0/u_config.shadow_seed_q[20]``), a ``clk_core`` to ``tx_wclk``
+  crossing that the flat check bounds by one period without clock latency.
+  The same 240 um now run through 11 repair buffers, mostly BUFx2, instead
+  of 7 BUFx3, 189 ps later than in release 1.3. The top's repair and
+  sign-off see this input through the lane's timing view, whose setup arc
+  already takes off the lane's clock insertion, so to them it has about
+  200 ps of slack. Fixing it needs the top's flow constraints to bound these
+  crossings as the flat check does, which was not done.
+* The 1.1667 GHz lane's ``tx_wclk`` insertion is 155.0 ps, 3 ps over
+  release 1.3's 152 ps.
+* ECO1's read paths into ``axi_rdata`` carry the staging words in one
+  ``clk_core`` period and have little slack on this base: +19.7 ps (bit 0)
+  at 857 ps and +5.1 ps (bit 0) at 800 ps.
+* The ECO1 lane's router still meets about 200 violations in its first pass
+  around the new wires, where the lane is denser than in release 1.3, and
+  reroutes 426 nets at 1.1667 GHz.
+* ``alignment`` stays in ``signoff/pending``.

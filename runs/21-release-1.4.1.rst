@@ -307,7 +307,50 @@ back:
 Paths through ECO1's logic
 --------------------------
 
-@ECOPATHS@
+``make ECO=eco1 eco-paths`` times the top flat with the four lanes and the
+hand-off parasitics, and reports the worst path through ECO1's cells in each
+group and, from this release, every ``axi_rdata`` bit that ECO1's cells
+reach, with its worst path from ``clk_core`` (the staging words) and from
+``clk_axi``. Worst slacks through the new logic (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.1667 GHz, SS setup
+     - 1.1667 GHz, FF hold
+     - 1.25 GHz, SS setup
+     - 1.25 GHz, FF hold
+   * - ``axi_rdata[0]`` from a staging word
+     - +19.7
+     - +375.8
+     - +5.1
+     - +337.6
+   * - ``axi_rdata[7]`` from a staging word
+     - +41.4
+     - +378.8
+     - +18.1
+     - +356.6
+   * - ``axi_rdata[0]``, ``[7]`` from ``clk_axi`` registers
+     - +624.2, +693.6
+     - +1,135.7, +1,192.9
+     - +477.3, +623.7
+     - +1,022.6, +1,092.2
+   * - lane error path into ``u_mapper.level_q``
+     - +15.9
+     - +22.4
+     - +41.6
+     - +13.4
+   * - register file, error request and its acknowledge
+     - +58.4
+     - +18.5
+     - +61.2
+     - +20.0
+
+Release 1.3 gave the read paths +44.9 ps (bit 0, 857 ps) and +13.8 ps
+(bit 7, 800 ps). On this base bit 0 is the worse at both grades. Any spare
+gate on these paths would cost 50 to 110 ps at SS, so ECO2 joins its read
+term where no staging path passes (plan, "ECO2: marker once").
 
 Hand-off
 --------

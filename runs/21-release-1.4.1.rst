@@ -161,7 +161,14 @@ timing checks now read the hand-off parasitics and fail on a file older
 than its netlist, and they fail where an endpoint other than a clock
 output is left untimed.
 
-@CHECKS@
+*Own checks in the release run.* ``make checks`` passed at all eight
+levels: scan shift 25, four-state reset 24, flat timing 4, window 10, clock
+trees 18, cells 3 and the floorplan check, and at the ECO levels also the
+error word 8. ``make check-bad-inputs`` (with ``ECO=eco1`` and
+``GRADE=1g25``) saw every check fail on its bad input: eleven at the
+released levels, among them the new lane whose first register's clock is
+held at 0 (flat timing: "1 endpoints untimed"), and in ECO mode also the
+error word, the saturation and the spare skip.
 
 Before and after
 ----------------
@@ -355,7 +362,27 @@ term where no staging path passes (plan, "ECO2: marker once").
 Hand-off
 --------
 
-@HANDOFF@
+``make handoff`` ran at all eight levels. Its clean-session check passed 60
+items in each of the four hand-offs, with every worst slack within
+0.001 ps of sign-off's (24 figures each) and, from this release, no endpoint
+untimed but the clock outputs. ``handoff/``, ``handoff/1g25/``,
+``handoff/eco1/`` and ``handoff/1g25/eco1/`` hold the new window reports and
+pin order (the pin order unchanged but for its date line).
+
+The integration notes said that in shift mode the case analysis on scan
+enable holds the clock gates' enable condition false. The seed jump
+engine's gate takes ``scan_mode`` at ``SE``, which is high in shift, so
+``(ENA) + (!ENA * SE)`` is true. The timer then disables the gate's
+unconditional arc, the only one with a rising edge, and 4,163 of the top's
+12,793 setup endpoints go untimed in shift mode with the kit's own views; on
+release 1.4's hand-off the FF hold then read 9.389 ps against sign-off's
+7.039 ps. No SDC command can enable that arc again, so integration must
+still time shift mode with the copies of the sequential views that
+``flow/gate_arcs.awk`` makes, as sign-off does. The notes now say so, with
+both gates and each mode's case values. The check now fails where an
+endpoint is left untimed, since the kit's own views passed it at the top's
+shift mode at SS with 3,102 endpoints untimed; that session is a new bad
+input of ``make check-handoff-sdc-bad``.
 
 Still open
 ----------

@@ -381,8 +381,10 @@ still time shift mode with the copies of the sequential views that
 ``flow/gate_arcs.awk`` makes, as sign-off does. The notes now say so, with
 both gates and each mode's case values. The check now fails where an
 endpoint is left untimed, since the kit's own views passed it at the top's
-shift mode at SS with 3,102 endpoints untimed; that session is a new bad
-input of ``make check-handoff-sdc-bad``.
+shift mode at SS with 3,102 endpoints untimed on release 1.4's files. That
+session is a new bad input of ``make check-handoff-sdc-bad``, which in the
+release build failed all four of its bad inputs as it should (the kit's
+views with 3,094 endpoints untimed).
 
 Still open
 ----------

@@ -667,3 +667,22 @@ signoff`` gave SIGNOFF PASS at all eight levels (run record "Release 1.4:
 spare cells in the base"). Known limitations are those of release 1.3, and a
 spare flop of the 1.25 GHz tops 20.8 um from its leaf buffer, 0.8 um over
 the bound that the project set itself.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 keeps the outlines, pins, pin order, ports, macro places,
+power grid, spare groups, RTL and constraints of release 1.4 and changes the
+layouts of both levels in both grades. The lane's ``clk_core`` and
+``tx_wclk`` trees have a set structure, every spare flop sits on the nearest
+leaf of its own tree, and the lane fills 62.35% of its core (62.33% at
+1.25 GHz). Every view must be taken again from ``handoff/``,
+``handoff/1g25/``, ``handoff/eco1/`` and ``handoff/1g25/eco1/`` and the
+release's build. The delivered SDC are written and checked as in release
+1.4, and the check now also fails on an untimed endpoint; shift mode must
+still be timed with the gate-arc copies of the sequential views (see
+"Hand-off constraints"). @RELEASE141@ Known limitations are those of
+release 1.4, without its spare flop far from its leaf, and the thin flat
+timing of the seed into lane 0 at the 1.1667 GHz top (+3.1 ps at SS) and
+the 1.25 GHz ECO1 top's read path (+4.5 ps at sign-off).
+

@@ -88,10 +88,15 @@ TOP_RTL := $(call eco_copy,$(TOP_RTL),rtl/top/% rtl/common/%)
 RTL_INCLUDES := $(ECO_SRC)/rtl/common
 endif
 
+# ECO2 changes the top alone. It takes ECO1's lane of its grade, with that lane's constraints, for the
+# top's macros and for the own checks.
+LANE_BUILD := $(if $(filter eco2,$(ECO)),build$(if $(GRADE),/$(GRADE))/eco1,$(BUILD))
+LANE_SUFFIX := $(SUFFIX:_eco2=_eco1)
+
 ppg_lane_SOURCES ?= $(LANE_RTL)
-ppg_lane_SDC ?= constraints/ppg_lane$(SUFFIX).func.sdc
-ppg_lane_SHIFT_SDC ?= constraints/ppg_lane$(if $(ECO),_$(ECO)).shift.sdc
-ppg_lane_VIEWS_SDC ?= constraints/ppg_lane$(SUFFIX).views.sdc
+ppg_lane_SDC ?= constraints/ppg_lane$(LANE_SUFFIX).func.sdc
+ppg_lane_SHIFT_SDC ?= constraints/ppg_lane$(if $(ECO),_eco1).shift.sdc
+ppg_lane_VIEWS_SDC ?= constraints/ppg_lane$(LANE_SUFFIX).views.sdc
 ppg_lane_CLOCKS := clk_core tx_wclk
 ppg_lane_MACRO_LEFS :=
 ppg_lane_MACRO_LIBS :=
@@ -106,8 +111,7 @@ ppg_top_SDC ?= constraints/ppg_top$(SUFFIX).func.sdc
 ppg_top_SHIFT_SDC ?= constraints/ppg_top$(if $(ECO),_$(ECO)).shift.sdc
 ppg_top_VIEWS_SDC ?= constraints/ppg_top$(SUFFIX).views.sdc
 ppg_top_CLOCKS := clk_core tx_wclk0 tx_wclk1 tx_wclk2 tx_wclk3
-# ECO2 changes the top alone, so it takes ECO1's lane of its grade.
-LANE_VIEWS := $(if $(filter eco2,$(ECO)),build$(if $(GRADE),/$(GRADE))/eco1,$(BUILD))/ppg_lane/views
+LANE_VIEWS := $(LANE_BUILD)/ppg_lane/views
 ppg_top_MACRO_LEFS := $(SRAM_LEF) $(LANE_VIEWS)/ppg_lane.lef
 ppg_top_MACRO_LIBS := $(SRAM_LIB) $(LANE_VIEWS)/ppg_lane_slow.lib
 ppg_top_MACRO_GDS := $(LANE_VIEWS)/ppg_lane.gds

@@ -4,23 +4,24 @@ CHECKS := $(BUILD)/checks
 
 # INPUTS
 # Every check takes each level's final database, netlist and SPEF, with the
-# clock trees, the hold buffers and the ECO that follow scan stitching.
+# clock trees, the hold buffers and the ECO that follow scan stitching. The
+# ECO2 top is checked with ECO1's lane (LANE_BUILD).
 SCAN_STAGE ?= final
 SCAN_TOP_NETLIST ?= $(BUILD)/ppg_top/$(SCAN_STAGE).v
-SCAN_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(SCAN_STAGE).v
+SCAN_LANE_NETLIST ?= $(LANE_BUILD)/ppg_lane/$(SCAN_STAGE).v
 SCAN_TOP_CHAINS ?= $(BUILD)/ppg_top/reports/scan_chains.txt
-SCAN_LANE_CHAINS ?= $(BUILD)/ppg_lane/reports/scan_chains.txt
+SCAN_LANE_CHAINS ?= $(LANE_BUILD)/ppg_lane/reports/scan_chains.txt
 
 RESET_STAGE ?= final
 RESET_TOP_NETLIST ?= $(BUILD)/ppg_top/$(RESET_STAGE).v
-RESET_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(RESET_STAGE).v
+RESET_LANE_NETLIST ?= $(LANE_BUILD)/ppg_lane/$(RESET_STAGE).v
 
 CHECK_STAGE ?= final
 CHECK_TOP_NETLIST ?= $(BUILD)/ppg_top/$(CHECK_STAGE).v
-CHECK_LANE_NETLIST ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).v
+CHECK_LANE_NETLIST ?= $(LANE_BUILD)/ppg_lane/$(CHECK_STAGE).v
 CHECK_TOP_DB ?= $(BUILD)/ppg_top/$(CHECK_STAGE).odb
-CHECK_LANE_DB ?= $(BUILD)/ppg_lane/$(CHECK_STAGE).odb
-CHECK_LANE_VIEWS ?= $(BUILD)/ppg_lane/views
+CHECK_LANE_DB ?= $(LANE_BUILD)/ppg_lane/$(CHECK_STAGE).odb
+CHECK_LANE_VIEWS ?= $(LANE_BUILD)/ppg_lane/views
 CHECK_TOP_DEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).def
 
 # PARASITICS
@@ -30,7 +31,8 @@ CHECK_TOP_DEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).def
 # 1.25 GHz ECO top 21 ps worse than sign-off on a path inside the top. One
 # model serves every corner. The check fails on a file older than its
 # netlist, so make them with the views after every layout run.
-check_spef = $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/views/$(1)_slow.spef,$(BUILD)/$(1)/$(CHECK_STAGE).spef)
+level_build = $(if $(filter ppg_lane,$(1)),$(LANE_BUILD),$(BUILD))
+check_spef = $(if $(filter final,$(CHECK_STAGE)),$(call level_build,$(1))/$(1)/views/$(1)_slow.spef,$(call level_build,$(1))/$(1)/$(CHECK_STAGE).spef)
 CHECK_TOP_SPEF ?= $(call check_spef,ppg_top)
 CHECK_LANE_SPEF ?= $(call check_spef,ppg_lane)
 

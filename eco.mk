@@ -40,6 +40,23 @@ $(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
 endif
 $(sort $(LANE_RTL) $(TOP_RTL)): $(ECO_SRC)/applied ;
 
+# ERROR WORD
+# Each lane's error request and write pointer at their first synchronizer flops, flat at SS and FF,
+# against the range of words that the specification allows
+ERROR_WORD_RUNS := ppg_top.func.slow ppg_top.func.fast
+$(CHECKS)/error_word/%.log: FORCE
+	@mkdir -p $(@D)
+	@$(call check_layout,scripts/error_word.tcl,$(call timing_settings,$*),$@)
+check-error-word: $(addprefix $(CHECKS)/error_word/,$(addsuffix .log,$(ERROR_WORD_RUNS)))
+	@sh scripts/verdict.sh $^
+CHECK_TARGETS += check-error-word
+
+check-error-word-bad:
+	@mkdir -p $(BAD)
+	@$(call check_layout,scripts/error_word.tcl,$(call timing_settings,ppg_top.func.slow,tests/checks/error_word_late_request.tcl),$(BAD)/error_word.log)
+	@sh scripts/verdict.sh --bad $(BAD)/error_word.log
+.PHONY: check-error-word check-error-word-bad
+
 # ECO2 is made in metal only, from the ECO1 top's layout, by stages of its own. The layout rules below
 # serve ECO1 alone.
 ifeq ($(ECO),eco1)
@@ -120,21 +137,6 @@ $(CHECKS)/eco/paths_%.txt: $(CHECK_CELLS) FORCE
 	@exit $$(cat $@.status)
 eco-paths: $(CHECKS)/eco/paths_slow.txt $(CHECKS)/eco/paths_fast.txt
 .PHONY: eco-paths
-# ERROR WORD
-# Each lane's error request and write pointer at their first synchronizer flops, flat at SS and FF,
-# against the range of words that the specification allows
-ERROR_WORD_RUNS := ppg_top.func.slow ppg_top.func.fast
-$(CHECKS)/error_word/%.log: FORCE
-	@mkdir -p $(@D)
-	@$(call check_layout,scripts/error_word.tcl,$(call timing_settings,$*),$@)
-check-error-word: $(addprefix $(CHECKS)/error_word/,$(addsuffix .log,$(ERROR_WORD_RUNS)))
-	@sh scripts/verdict.sh $^
-CHECK_TARGETS += check-error-word
-
-check-error-word-bad:
-	@mkdir -p $(BAD)
-	@$(call check_layout,scripts/error_word.tcl,$(call timing_settings,ppg_top.func.slow,tests/checks/error_word_late_request.tcl),$(BAD)/error_word.log)
-	@sh scripts/verdict.sh --bad $(BAD)/error_word.log
 # The top bench's error test error_sources, edited to saturate the codes that its errors change, must
 # fail on the saturation assertion.
 check-bench-bad: $(ECO_SRC)/applied
@@ -165,7 +167,7 @@ check-spare-skip-bad: $(RELEASED)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
 	@sh scripts/verdict.sh --bad $(BAD)/spare_skip.log
 
 check-bad-inputs: check-error-word-bad check-bench-bad check-spare-skip-bad
-.PHONY: check-error-word check-error-word-bad check-bench-bad check-spare-skip-bad
+.PHONY: check-bench-bad check-spare-skip-bad
 else
 # METAL-ONLY STAGE
 # ECO2 starts from the ECO1 top of its grade as routed. The patch stage maps the changed cones onto the
@@ -174,6 +176,10 @@ else
 # loads, which spans the three spare groups in the register file (42 um apart on release 1.4).
 ECO_BASE := $(RELEASED)/eco1/ppg_top
 SPARE_REACH := 60
+
+# The binding keeps every scan chain as ECO1 stitched it, so the scan check takes the ECO1 top's
+# chain lengths and fails if a chain of the ECO2 netlist differs from them.
+SCAN_TOP_CHAINS := $(ECO_BASE)/reports/scan_chains.txt
 
 $(BUILD)/ppg_top/stamps/patch: $(ECO_BASE)/final.v $(BUILD)/ppg_top/1_synth.v flow/spare_map.py flow/eco_patch.py \
 		$(ppg_top_MACRO_LIBS) FORCE
@@ -249,7 +255,7 @@ check-spare-reach-bad: $(ECO_BASE)/final.odb $(BUILD)/ppg_top/spare_patch.tcl
 	echo 0 > $(BAD)/spare_reach.log.status
 	@sh scripts/verdict.sh --bad $(BAD)/spare_reach.log
 
-check-bad-inputs: check-bench-bad check-spare-reach-bad
+check-bad-inputs: check-error-word-bad check-bench-bad check-spare-reach-bad
 .PHONY: check-bench-bad check-spare-reach-bad
 endif
 endif

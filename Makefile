@@ -451,19 +451,22 @@ spare-pictures: $(BUILD)/ppg_lane/reports/spares.png $(BUILD)/ppg_top/reports/sp
 # SIGN-OFF
 # Every level to GDS, then sign-off on the lane, then on the top (which needs
 # the lane's run), then the own checks. One whole sign-off at a time. The
-# grade then signs off its ECO levels the same way.
+# grade then signs off its ECO levels the same way: ECO1's lane and top, then
+# ECO2's top, which is made from ECO1's and takes ECO1's lane.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
 # ECO_SIGNOFF_FLAGS does so for the ECO levels. Sign-off refuses --record
 # together with --release, which compares with the record: run the release
 # bars on their own.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
-SIGNOFF_ECOS := $(if $(ECO),,eco1)
-signoff: ppg_lane ppg_top
+SIGNOFF_ECOS := $(if $(ECO),,eco1 eco2)
+SIGNOFF_LEVELS := $(if $(filter eco2,$(ECO)),ppg_top,$(LEVELS))
+signoff: $(SIGNOFF_LEVELS)
 	status=0; \
-	$(SIGNOFF_CMD) run signoff/ppg_lane$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF_CMD) run signoff/ppg_top$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level)_slow.spef) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(SIGNOFF_CMD) run signoff/$$level$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/views/$(level)_slow.spef) || status=1; \
 	$(MAKE) checks || status=1; \
 	for eco in $(SIGNOFF_ECOS); do \
 		$(MAKE) ECO=$$eco signoff SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || status=1; \

@@ -464,7 +464,7 @@ SIGNOFF_LEVELS := $(if $(filter eco2,$(ECO)),ppg_top,$(LEVELS))
 signoff: $(SIGNOFF_LEVELS)
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-		$(SIGNOFF_CMD) run signoff/$$level$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
+		$(SIGNOFF_CMD) run signoff/$${level}$(SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/views/$(level)_slow.spef) || status=1; \
 	$(MAKE) checks || status=1; \

@@ -681,7 +681,7 @@ leaf of its own tree, and the lane fills 62.35% of its core (62.33% at
 release's build. The delivered SDC are written and checked as in release
 1.4, and the check now also fails on an untimed endpoint; shift mode must
 still be timed with the gate-arc copies of the sequential views (see
-"Hand-off constraints"). @RELEASE141@ Known limitations are those of
+"Hand-off constraints"). The release bars of ``ppg_top_eco1``, ``ppg_lane_1g25_eco1`` and ``ppg_top_1g25_eco1`` were not finished (run record "Release 1.4.1: the spare base closed"). Known limitations are those of
 release 1.4, without its spare flop far from its leaf, and the thin flat
 timing of the seed into lane 0 at the 1.1667 GHz top (+3.1 ps at SS) and
 the 1.25 GHz ECO1 top's read path (+4.5 ps at sign-off).

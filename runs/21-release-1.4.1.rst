@@ -7,7 +7,62 @@ ECO1 on it with the same patches. It gives back the margin that release
 own tree, and brings the lane under 62.40%. One clean checkout with an empty
 build folder, on 15 cores with 8 threads a layout run, made it.
 
-@RUNTABLE@
+The release run was made twice. The first, from one clean checkout of
+bf2c97b (moved to efed1d3 before the ECO levels, which changed only ECO
+scripts and configurations), gave SIGNOFF PASS at all eight levels with
+every row of ``runs/signoff.csv`` renewed, every own check passing and the
+four hand-offs passing their check; its release bars were cut off by a stop
+of the machine after ``ppg_lane`` (PASS, 28 checks), and its build was lost.
+The second made the release again from one clean checkout of 58947bb with
+an empty build folder, both grades side by side at 8 threads a layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 1.1667 GHz
+     - 1.25 GHz
+   * - ``make signoff SIGNOFF_FLAGS=--record ECO_SIGNOFF_FLAGS=--record``
+       (``GRADE=1g25`` for the second grade)
+     - SIGNOFF PASS ``ppg_lane`` 27, ``ppg_top`` 29, ``ppg_lane_eco1`` 28,
+       ``ppg_top_eco1`` 30
+     - SIGNOFF PASS ``ppg_lane_1g25`` 27, ``ppg_top_1g25`` 29,
+       ``ppg_lane_1g25_eco1`` 28, ``ppg_top_1g25_eco1`` 30
+   * - ``runs/signoff.csv`` after ``--record``
+     - every row renewed with the values of the first run (no line changed)
+     - the same
+   * - Own checks (``make checks`` inside ``make signoff``)
+     - scan 25, reset 24, flat 4, window 10, clocks 18, cells 3, floorplan
+       30,589 (ECO1: 30,623), error word 8 at ECO1, all passing
+     - the same counts, all passing
+   * - ``make check-bad-inputs``, with ``ECO=eco1``
+     - 11 of 11 and 11 of 11 failed on their bad inputs
+     - not run again in the second run (11 of 11 each in the first)
+   * - Release bars, ``signoff run ... --release`` one level at a time
+     - PASS ``ppg_lane`` 28, ``ppg_top`` 30, ``ppg_lane_eco1`` 29; ``ppg_top_eco1`` stopped unfinished at the end of the session, ECO2 not signed off
+     - PASS ``ppg_lane_1g25`` 28, ``ppg_top_1g25`` 30; ``ppg_lane_1g25_eco1`` stopped unfinished, ``ppg_top_1g25_eco1`` not run
+
+The final files of the second run (``sha256sum``, paths under the build
+folder):
+
+.. code-block:: text
+
+   b72938c30273afa1c1243174934df3afc2cbbfd7fb5892bcfd47a6e543e8ac56  ppg_lane/final.def
+   befb924a8869ea42ecf78a8c59f3cd397c5b37ef5a5e6f7e10b5cfa9475ccd3c  ppg_lane/final.v
+   3d5c522677f9f321f3434c32f2c9e9d36183feeed4653440d6063a6f251c322c  ppg_top/final.def
+   e93f5bc18d377b578d45cca9c81ec9fd8c16daa3fad02ff1b3103bc3fa9b46f9  ppg_top/final.v
+   f15336eb875bb94e23248f273843bac2c19f4cca20790093667eb199e407c5ab  1g25/ppg_lane/final.def
+   e42eb6a941682056cb4153d5ca4fb85aa8f95e8b884f1d2605c0000603a389b8  1g25/ppg_lane/final.v
+   50c8f6b43972a85fd6b3ae21305d521d3ed880a29aa9d15b1ac59dc35aa74b8a  1g25/ppg_top/final.def
+   787e31bc9f352f62ff60ebad6f834560ad93f246bb453d5ece309dd26131f700  1g25/ppg_top/final.v
+   e46b20e09f0fcfc4e4ad90de26710fcb83dae2599cac9461e3a29ced064e3df0  eco1/ppg_lane/final.def
+   d3c61b072582ae8dd57ce003fd6c1c984c38ae8cdc895eee43263bf8abf62f9e  eco1/ppg_lane/final.v
+   b624c33214065acc51e1fa24e12e3ce8d7d2e778c8565f56d7930f39bc581a86  eco1/ppg_top/final.def
+   a4ed5237254df417f815efcb0405d2db63e09e0d5e4afdbeb9f69c5fcbe85375  eco1/ppg_top/final.v
+   00372a4ac31abfb81f511afcccfd0e7581b969829362735864092bbd91e01df6  1g25/eco1/ppg_lane/final.def
+   bcc75f5c7b46243e8d666dc0dc3d5019a43c167ec484d44fdfedfcece1320721  1g25/eco1/ppg_lane/final.v
+   eafdb2272706d515c2d11096d394ad982eb92a13fb3700f4efe4065d31cbc20c  1g25/eco1/ppg_top/final.def
+   fd87efbdbb7021f05fec18d0e75abf31cf06d13d5ebdadd943cf7145177c218b  1g25/eco1/ppg_top/final.v
 
 Causes and fixes
 ----------------

@@ -39,7 +39,7 @@ an empty build folder, both grades side by side at 8 threads a layout run:
      - 11 of 11 and 11 of 11 failed on their bad inputs
      - not run again in the second run (11 of 11 each in the first)
    * - Release bars, ``signoff run ... --release`` one level at a time
-     - PASS ``ppg_lane`` 28, ``ppg_top`` 30, ``ppg_lane_eco1`` 29; ``ppg_top_eco1`` stopped unfinished at the end of the session, ECO2 not signed off
+     - PASS ``ppg_lane`` 28, ``ppg_top`` 30, ``ppg_lane_eco1`` 29; ``ppg_top_eco1`` stopped unfinished when the run was ended, ECO2 not signed off
      - PASS ``ppg_lane_1g25`` 28, ``ppg_top_1g25`` 30; ``ppg_lane_1g25_eco1`` stopped unfinished, ``ppg_top_1g25_eco1`` not run
 
 The final files of the second run (``sha256sum``, paths under the build

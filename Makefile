@@ -92,6 +92,7 @@ endif
 # top's macros and for the own checks.
 LANE_BUILD := $(if $(filter eco2,$(ECO)),build$(if $(GRADE),/$(GRADE))/eco1,$(BUILD))
 LANE_SUFFIX := $(SUFFIX:_eco2=_eco1)
+level_build = $(if $(filter ppg_lane,$(1)),$(LANE_BUILD),$(BUILD))
 
 ppg_lane_SOURCES ?= $(LANE_RTL)
 ppg_lane_SDC ?= constraints/ppg_lane$(LANE_SUFFIX).func.sdc
@@ -365,6 +366,10 @@ HANDOFF_RECORDS := handoff$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
 HANDOFF_CORNERS := slow typical fast
 handoff_inputs = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef) $(BUILD)/$(1)/final.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$(1)/views/$(1)_$(corner),.lib .spef))
+# ECO2 changes the top alone: its hand-off takes ECO1's lane as ECO1's hand-off delivered and checked it,
+# and writes and checks the top's files.
+HANDOFF_LEVELS := $(if $(filter eco2,$(ECO)),ppg_top,$(LEVELS))
+HANDOFF_LANE := $(if $(filter eco2,$(ECO)),$(LANE_BUILD)/handoff/ppg_lane)
 
 # The parasitics handed off are extracted from the final DEF as sign-off
 # extracts them, with the kit's via resistances. The own timing checks read
@@ -395,17 +400,23 @@ south-pins:
 
 # The window reports and the pin order are written once the views are in
 # place, since the reports time the top with the lanes' views.
-handoff: $(foreach level,$(LEVELS),$(call handoff_inputs,$(level)))
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
+	$(if $(HANDOFF_LANE),@test -f $(HANDOFF_LANE)/ppg_lane.v || { echo "$(HANDOFF_LANE): make ECO=eco1 handoff first"; exit 1; })
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) window-reports south-pins
 	rm -rf $(HANDOFF)
-	@set -e; for level in $(LEVELS); do \
+	@set -e; for level in $(HANDOFF_LEVELS); do \
 		mkdir -p $(HANDOFF)/$${level}; \
 		cp $(call handoff_inputs,$${level}) $(HANDOFF)/$${level}/; \
 		mv $(HANDOFF)/$${level}/final.v $(HANDOFF)/$${level}/$${level}.v; \
 	done
+	$(if $(HANDOFF_LANE),cp -r $(HANDOFF_LANE) $(HANDOFF)/ppg_lane)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handoff-sdc
 	cp $(WINDOW_REPORTS)/window_lane*.txt $(SOUTH_PINS) $(HANDOFF)/ppg_top/
-	python3 flow/south_pins.py $(BUILD)/ppg_lane/final.def $(HANDOFF)/ppg_lane/south_pins.csv
+	$(if $(HANDOFF_LANE),,python3 flow/south_pins.py $(BUILD)/ppg_lane/final.def $(HANDOFF)/ppg_lane/south_pins.csv)
+	$(if $(filter eco2,$(ECO)),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-paths)
+	$(if $(filter eco2,$(ECO)),cp $(CHECKS)/eco/paths_slow.txt $(HANDOFF_RECORDS)/paths_new_logic_ss_setup.txt)
+	$(if $(filter eco2,$(ECO)),cp $(CHECKS)/eco/paths_fast.txt $(HANDOFF_RECORDS)/paths_new_logic_ff_hold.txt)
+	$(if $(filter eco2,$(ECO)),cp $(HANDOFF_RECORDS)/paths_new_logic_*.txt $(HANDOFF)/ppg_top/)
 .PHONY: handoff south-pins
 
 # CONTINUOUS INTEGRATION

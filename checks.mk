@@ -31,7 +31,6 @@ CHECK_TOP_DEF ?= $(BUILD)/ppg_top/$(CHECK_STAGE).def
 # 1.25 GHz ECO top 21 ps worse than sign-off on a path inside the top. One
 # model serves every corner. The check fails on a file older than its
 # netlist, so make them with the views after every layout run.
-level_build = $(if $(filter ppg_lane,$(1)),$(LANE_BUILD),$(BUILD))
 check_spef = $(if $(filter final,$(CHECK_STAGE)),$(call level_build,$(1))/$(1)/views/$(1)_slow.spef,$(call level_build,$(1))/$(1)/$(CHECK_STAGE).spef)
 CHECK_TOP_SPEF ?= $(call check_spef,ppg_top)
 CHECK_LANE_SPEF ?= $(call check_spef,ppg_lane)

@@ -224,6 +224,22 @@ $(BUILD)/ppg_top/reports/spare_wires.png: $(BUILD)/ppg_top/final.def $(ECO_BASE)
 eco-picture: $(BUILD)/ppg_top/reports/spare_wires.png
 .PHONY: eco-picture
 
+# PATHS THROUGH THE NEW LOGIC
+# The worst path through the spare cells that ECO2 took to each endpoint of its logic (the new register,
+# the axi_rdata[1] register and sram_marker), and to the ports axi_rdata[1] and marker_out that those
+# registers feed: setup at SS and hold at FF, timed flat across the levels with the hand-off parasitics
+# as the own flat timing check times them. make handoff keeps both in the hand-off records.
+ECO2_KINDS_slow := max
+ECO2_KINDS_fast := min
+$(CHECKS)/eco/paths_%.txt: $(BUILD)/ppg_top/3_spares.record $(CHECK_TOP_SPEF) FORCE
+	@mkdir -p $(@D)
+	@$(call check_layout,scripts/eco2_paths.tcl,$(call timing_settings,ppg_top.func.$*) \
+		SPARE_RECORD=$(BUILD)/ppg_top/3_spares.record CHECK_KINDS=$(ECO2_KINDS_$*),$@)
+	@sed -n '/^SUMMARY/,$$p' $@
+eco-paths: $(CHECKS)/eco/paths_slow.txt $(CHECKS)/eco/paths_fast.txt
+	@sh scripts/verdict.sh $^
+.PHONY: eco-paths
+
 # BAD INPUT
 # The marker test marker_loops, on an RTL copy whose marker once keeps a second mark, must fail on the
 # number of marker pulses.
@@ -255,7 +271,14 @@ check-spare-reach-bad: $(ECO_BASE)/final.odb $(BUILD)/ppg_top/spare_patch.tcl
 	echo 0 > $(BAD)/spare_reach.log.status
 	@sh scripts/verdict.sh --bad $(BAD)/spare_reach.log
 
-check-bad-inputs: check-error-word-bad check-bench-bad check-spare-reach-bad
-.PHONY: check-bench-bad check-spare-reach-bad
+# With 400 fF on every net that a spare drives, the setup paths through the new logic must fail.
+check-eco-paths-bad: $(BUILD)/ppg_top/3_spares.record
+	@mkdir -p $(BAD)
+	@$(call check_layout,scripts/eco2_paths.tcl,$(call timing_settings,ppg_top.func.slow,tests/checks/eco2_loaded_spares.tcl) \
+		SPARE_RECORD=$(BUILD)/ppg_top/3_spares.record CHECK_KINDS=max,$(BAD)/eco_paths.log)
+	@sh scripts/verdict.sh --bad $(BAD)/eco_paths.log
+
+check-bad-inputs: check-error-word-bad check-bench-bad check-spare-reach-bad check-eco-paths-bad
+.PHONY: check-bench-bad check-spare-reach-bad check-eco-paths-bad
 endif
 endif

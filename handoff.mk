@@ -10,7 +10,7 @@ SIGNOFF_DIR ?= build/signoff
 
 handoff_source = $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC))
 handoff_sdc = $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
-handoff_sdcs = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_VIEWS),\
+handoff_sdcs = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_VIEWS),\
 	$(call handoff_sdc,$(level),$(mode),$(view)))))
 handoff_view_libs = $(call gate_libs,$(if $(filter slow,$(2)),$(CELL_LIBS) $($(1)_MACRO_LIBS),$(if $(filter fast,$(2)),\
 	$(FAST_CELL_LIBS) $($(1)_FAST_MACRO_LIBS),$(call corner_libs,TT) $($(1)_TYPICAL_MACRO_LIBS))))
@@ -45,7 +45,7 @@ $(call handoff_sdc,$(1),$(2),$(3)): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/views/
 		$(EXTRACT_CMD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1).$(2).$(3).write.log 2>&1 \
 		|| { tail -20 $(HANDOFF_LOGS)/$(1).$(2).$(3).write.log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_VIEWS),\
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach view,$(HANDOFF_VIEWS),\
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(view))))))
 
 handoff-sdc: $(handoff_sdcs)
@@ -68,7 +68,7 @@ define handoff_timing
 	$(1) timeout $(CHECK_TIME_LIMIT) $(HANDOFF_STA_CMD) scripts/handoff_timing.tcl > $(2) 2>&1; echo $$? > $(2).status
 endef
 
-HANDOFF_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).SS $(level).$(mode).TT $(level).$(mode).FF))
+HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).SS $(level).$(mode).TT $(level).$(mode).FF))
 
 handoff_level = $(word 1,$(subst ., ,$(1)))
 handoff_mode = $(word 2,$(subst ., ,$(1)))
@@ -87,7 +87,7 @@ handoff_settings = CHECK_DESIGN=$(call handoff_level,$(1)) CHECK_MODE=$(call han
 	CHECK_CORNER=$(call handoff_corner,$(1)) \
 	CHECK_KINDS="setup hold" \
 	CHECK_LIBS="$(call gate_libs,$(call corner_libs,$(call handoff_corner,$(1)))) $(SRAM_LIB) \
-	$(if $(filter ppg_top,$(call handoff_level,$(1))),$(BUILD)/ppg_lane/views/ppg_lane_$(call handoff_view,$(1)).lib)" \
+	$(if $(filter ppg_top,$(call handoff_level,$(1))),$(LANE_VIEWS)/ppg_lane_$(call handoff_view,$(1)).lib)" \
 	CHECK_NETLIST=$(BUILD)/$(call handoff_level,$(1))/final.v \
 	CHECK_SPEF=$(call handoff_spef,$(1)) \
 	CHECK_SDC=$(2) CHECK_REPORT=$(3) \

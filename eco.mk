@@ -221,7 +221,10 @@ $(BUILD)/ppg_top/reports/spare_wires.png: $(BUILD)/ppg_top/final.def $(ECO_BASE)
 	$(STREAM_CMD) -rd def_file=$< -rd start_def=$(ECO_BASE)/final.def -rd lefs="$(CELL_LEFS) $(ppg_top_MACRO_LEFS)" \
 		-rd image=$@ -r flow/spare_wires_picture.py > $(BUILD)/ppg_top/reports/spare_wires.txt
 	@head -1 $(BUILD)/ppg_top/reports/spare_wires.txt
+# The run record "Release 1.5" shows each grade's picture, generated here and committed with this rule.
+ECO2_PICTURE := runs/images/22-eco2$(if $(GRADE),-$(GRADE))-wires.png
 eco-picture: $(BUILD)/ppg_top/reports/spare_wires.png
+	cp $< $(ECO2_PICTURE)
 .PHONY: eco-picture
 
 # PATHS THROUGH THE NEW LOGIC

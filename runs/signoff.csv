@@ -118,6 +118,23 @@ ppg_top_1g25_eco1,setup_slack_ns,0.004538
 ppg_top_1g25_eco1,synth_cells,13317
 ppg_top_1g25_eco1,timed_endpoints,25634
 ppg_top_1g25_eco1,wire_length_um,362842
+ppg_top_1g25_eco2,bench_symbols_per_wclk,96
+ppg_top_1g25_eco2,bench_workload_end_ns,6909
+ppg_top_1g25_eco2,bench_workload_start_ns,4510
+ppg_top_1g25_eco2,cell_area_um2,3482.93
+ppg_top_1g25_eco2,core_area_um2,66008.9
+ppg_top_1g25_eco2,die_area_um2,66008.9
+ppg_top_1g25_eco2,excepted_endpoints,6792
+ppg_top_1g25_eco2,exceptions,20
+ppg_top_1g25_eco2,hold_slack_ns,0.009441
+ppg_top_1g25_eco2,max_delays_ns,12.4
+ppg_top_1g25_eco2,multicycles,-1
+ppg_top_1g25_eco2,period_ns,0.8
+ppg_top_1g25_eco2,power_mw,180.974
+ppg_top_1g25_eco2,setup_slack_ns,0.004863
+ppg_top_1g25_eco2,synth_cells,13307
+ppg_top_1g25_eco2,timed_endpoints,25636
+ppg_top_1g25_eco2,wire_length_um,363199
 ppg_top_eco1,bench_symbols_per_wclk,96
 ppg_top_eco1,bench_workload_end_ns,7401
 ppg_top_eco1,bench_workload_start_ns,4831
@@ -135,3 +152,20 @@ ppg_top_eco1,setup_slack_ns,0.017233
 ppg_top_eco1,synth_cells,13338
 ppg_top_eco1,timed_endpoints,25634
 ppg_top_eco1,wire_length_um,391537
+ppg_top_eco2,bench_symbols_per_wclk,96
+ppg_top_eco2,bench_workload_end_ns,7401
+ppg_top_eco2,bench_workload_start_ns,4831
+ppg_top_eco2,cell_area_um2,3520.33
+ppg_top_eco2,core_area_um2,66008.9
+ppg_top_eco2,die_area_um2,66008.9
+ppg_top_eco2,excepted_endpoints,6792
+ppg_top_eco2,exceptions,20
+ppg_top_eco2,hold_slack_ns,0.008594
+ppg_top_eco2,max_delays_ns,12.571
+ppg_top_eco2,multicycles,-1
+ppg_top_eco2,period_ns,0.857
+ppg_top_eco2,power_mw,169.879
+ppg_top_eco2,setup_slack_ns,0.017127
+ppg_top_eco2,synth_cells,13197
+ppg_top_eco2,timed_endpoints,25636
+ppg_top_eco2,wire_length_um,391934

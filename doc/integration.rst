@@ -392,14 +392,77 @@ ECO2 levels
 ~~~~~~~~~~~
 
 ECO2 (*Bintulu-PPG interface*, "Marker") lets ``marker_out`` mark only a
-run's first word, chosen by bit 1 of lane 0's ``ERROR`` register. It adds no
-port and changes no lane: ``ppg_top_eco2`` and ``ppg_top_1g25_eco2`` take the
-ECO1 tops' layouts and change only metal, with nine spare cells each (a
-``clk_axi`` spare flop for the bit and eight spare gates) and the 37 nets
-whose pins change. Cells, places, sizes, pins and every other wire are those
-of the ECO1 top. ECO2 is not released: its levels have not been through a
-whole sign-off, and there are no ECO2 hand-off views yet. Until then
-integration takes the ECO1 tops.
+run's first word. It adds no port, changes no pin and no lane, and keeps the
+ECO1 top's outline, cells, places, sizes and every wire but those of the
+nets whose pins it changes, so ``ppg_top_eco2`` (1.1667 GHz) and
+``ppg_top_1g25_eco2`` (1.25 GHz) take the ECO1 tops' place on the chip
+without a change to the chip's wiring. Their lanes are the ECO1 lanes,
+unchanged.
+
+*The register and bit.* Marker once is bit 1 of lane 0's ``ERROR`` register
+(``0x118``), read-write and reset 0. ``rst_core_n`` clears it, and ``rst_axi_n`` alone
+keeps it (*Bintulu-PPG interface*, "Outcomes where requests meet"). It is a setting of the whole block, not of
+lane 0. Bit 1 of lanes 1 to 3's ``ERROR`` registers stays reserved and reads
+0. Both bits of lane 0's ``ERROR`` are written together: software writes
+bit 0 as it last read or wrote it, since writing its complement requests an
+error in lane 0. A write that leaves bit 0 unchanged is never refused, so the
+bit can be set before or during a run.
+
+*What the chip sees at marker_out.* With marker once 0, ``marker_out`` is
+high for one ``clk_core`` cycle for every pass of ``LOOP_START``, as in the
+released and ECO1 tops; with a loop of one word it stays high for the whole
+run. With marker once 1 it is high for one ``clk_core`` cycle for the run's
+first word only, one pulse a run. A write takes effect for passes whose
+mark rises three or more ``clk_core`` edges after the write's ``axi_bvalid``
+edge (*Bintulu-PPG interface*, "Marker"). The port's timing, its budget of
+the constraints note and its flop beside the pin are those of the ECO1 top.
+
+*The spares used.* Each grade took nine spare cells of the base, bound to
+free spares within 60 um of their pins, and changed 37 nets; no cell was
+added, removed, moved or resized. Distances are from the spare to the pins
+it connects, as the binding reports them (``reports/spares.txt`` of the
+ECO2 top's build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - 1.1667 GHz (``ppg_top_eco2``)
+     - 1.25 GHz (``ppg_top_1g25_eco2``)
+   * - The marker once register (``clk_axi``, in its scan chain)
+     - ``spare_g5_flop1`` (SDFHx1), 19.0 um
+     - ``spare_g7_flop0`` (SDFHx1), 11.6 um
+   * - Its load and reset (D)
+     - ``spare_g5_aoi``, ``spare_g7_aoi`` (AOI22), ``spare_g5_xor``
+       (XOR2); 11.5 to 15.2 um
+     - ``spare_g5_aoi``, ``spare_g7_aoi`` (AOI22), ``spare_g7_xor``
+       (XOR2); 4.2 to 27.9 um
+   * - Read term into ``axi_rdata[1]``
+     - ``spare_g6_nor0`` (NOR2), ``spare_g6_aoi`` (AOI22) at
+       ``u_regs._1214_``; 23.2 and 23.9 um
+     - ``spare_g6_nor0`` (NOR2), ``spare_g6_aoi`` (AOI22) at
+       ``u_regs._1229_``; 29.1 and 28.3 um
+   * - Gate in front of ``sram_marker``
+     - ``spare_g5_inv0``, ``spare_g8_inv0`` (INV), ``spare_g8_aoi``
+       (AOI22) at ``u_store._0416_``; 3.3 to 25.1 um
+     - ``spare_g7_inv0``, ``spare_g8_inv0`` (INV), ``spare_g8_aoi``
+       (AOI22) at ``u_store._0416_``; 3.1 to 18.9 um
+
+A later ECO finds these spares in use: each has its inputs off its tie
+cells, and the ECO scripts skip it.
+
+*Hand-off.* ``make ECO=eco2 handoff`` and ``make GRADE=1g25 ECO=eco2
+handoff`` write the ECO2 top's views, SDC and SPEF into
+``build/eco2/handoff`` and ``build/1g25/eco2/handoff`` and check them in
+clean sessions as for the other levels; the lane's files there are the ECO1
+lane's, copied from ECO1's hand-off, which checked them. The window reports,
+the pin order and the worst paths through the new logic (setup at SS, hold
+at FF, to the new register, the ``axi_rdata[1]`` register and
+``sram_marker``, and to the ports ``axi_rdata[1]`` and ``marker_out``) are
+kept in ``handoff/eco2/`` and ``handoff/1g25/eco2/``. In the release 1.5 run
+the clean-session check passed 30 of 30 at each ECO2 top, and every path
+through the new logic had positive slack (run record "Release 1.5: ECO2
+signed off at both grades").
 
 Spare cells
 ~~~~~~~~~~~
@@ -681,8 +744,23 @@ leaf of its own tree, and the lane fills 62.35% of its core (62.33% at
 release's build. The delivered SDC are written and checked as in release
 1.4, and the check now also fails on an untimed endpoint; shift mode must
 still be timed with the gate-arc copies of the sequential views (see
-"Hand-off constraints"). The release bars of ``ppg_top_eco1``, ``ppg_lane_1g25_eco1`` and ``ppg_top_1g25_eco1`` were not finished (run record "Release 1.4.1: the spare base closed"). Known limitations are those of
+"Hand-off constraints"). The release bars of ``ppg_top_eco1``, ``ppg_lane_1g25_eco1`` and
+``ppg_top_1g25_eco1`` were not finished in that release's runs; they passed
+in the release 1.5 run on files equal byte for byte (run record "Release
+1.5: ECO2 signed off at both grades"). Known limitations are those of
 release 1.4, without its spare flop far from its leaf, and the thin flat
 timing of the seed into lane 0 at the 1.1667 GHz top (+3.1 ps at SS) and
 the 1.25 GHz ECO1 top's read path (+4.5 ps at sign-off).
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 adds the ECO2 tops ``ppg_top_eco2`` and ``ppg_top_1g25_eco2``
+(see "ECO2 levels"), each signed off with its release bar, and leaves every
+other level's files as release 1.4.1 delivered them, byte for byte. A chip
+that wants marker once takes the ECO2 top of its grade from
+``build/eco2/handoff`` or ``build/1g25/eco2/handoff`` with ECO1's lane; its
+window reports and pin order (``handoff/eco2/``, ``handoff/1g25/eco2/``)
+equal the ECO1 top's but for the design named in their headers. A chip that
+does not can keep the ECO1 top: the two differ only in the marker once bit
+and its 37 nets.

@@ -377,3 +377,165 @@ the cell area in um2.
      - 0
      - 0
      - 3,745
+   * - Release 1.4.1, second clean run, 58947bb, 1.1667 GHz grade (21)
+     - lane
+     - GDS, whole sign-off PASS, release bar PASS
+     - +35.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,757
+   * - Release 1.4.1, second clean run, 58947bb, 1.1667 GHz grade (21)
+     - top
+     - GDS, whole sign-off PASS, release bar PASS
+     - +17.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,504
+   * - Release 1.4.1, second clean run, 58947bb, 1.1667 GHz grade (21)
+     - lane ECO
+     - GDS, whole sign-off PASS, release bar PASS
+     - +22.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,759
+   * - Release 1.4.1, second clean run, 58947bb, 1.1667 GHz grade (21)
+     - top ECO
+     - GDS, whole sign-off PASS, release bar not finished (passed in 1.5)
+     - +17.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,520
+   * - Release 1.4.1, second clean run, 58947bb, 1.25 GHz grade (21)
+     - lane
+     - GDS, whole sign-off PASS, release bar PASS
+     - +28.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,755
+   * - Release 1.4.1, second clean run, 58947bb, 1.25 GHz grade (21)
+     - top
+     - GDS, whole sign-off PASS, release bar PASS
+     - +7.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,466
+   * - Release 1.4.1, second clean run, 58947bb, 1.25 GHz grade (21)
+     - lane ECO
+     - GDS, whole sign-off PASS, release bar not finished (passed in 1.5)
+     - +28.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 4,758
+   * - Release 1.4.1, second clean run, 58947bb, 1.25 GHz grade (21)
+     - top ECO
+     - GDS, whole sign-off PASS, release bar not finished (passed in 1.5)
+     - +4.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,483
+   * - Release 1.5, 0de1eed, 1.1667 GHz grade (22)
+     - lane
+     - rebuilt byte for byte, whole sign-off PASS (bar of 1.4.1 stands)
+     - +35.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,757
+   * - Release 1.5, 0de1eed, 1.1667 GHz grade (22)
+     - top
+     - rebuilt byte for byte, whole sign-off PASS (bar of 1.4.1 stands)
+     - +17.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,504
+   * - Release 1.5, 0de1eed, 1.1667 GHz grade (22)
+     - lane ECO
+     - rebuilt byte for byte, whole sign-off PASS (bar of 1.4.1 stands)
+     - +22.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,759
+   * - Release 1.5, 0de1eed, 1.1667 GHz grade (22)
+     - top ECO
+     - rebuilt byte for byte, whole sign-off PASS, release bar PASS
+     - +17.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,520
+   * - Release 1.5, 0de1eed, 1.1667 GHz grade (22)
+     - top ECO2
+     - GDS in metal alone, whole sign-off PASS, release bar PASS
+     - +17.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,520
+   * - Release 1.5, 0de1eed, 1.25 GHz grade (22)
+     - lane
+     - rebuilt byte for byte, whole sign-off PASS (bar of 1.4.1 stands)
+     - +28.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,755
+   * - Release 1.5, 0de1eed, 1.25 GHz grade (22)
+     - top
+     - rebuilt byte for byte, whole sign-off PASS (bar of 1.4.1 stands)
+     - +7.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,466
+   * - Release 1.5, 0de1eed, 1.25 GHz grade (22)
+     - lane ECO
+     - rebuilt byte for byte, whole sign-off PASS, release bar PASS
+     - +28.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 4,758
+   * - Release 1.5, 0de1eed, 1.25 GHz grade (22)
+     - top ECO
+     - rebuilt byte for byte, whole sign-off PASS, release bar PASS
+     - +4.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,483
+   * - Release 1.5, 0de1eed, 1.25 GHz grade (22)
+     - top ECO2
+     - GDS in metal alone, whole sign-off PASS, release bar PASS
+     - +4.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,483

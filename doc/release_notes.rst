@@ -46,7 +46,7 @@ records:
 
 * ECO2 (marker once, see "ECO2: marker once") is specified, patched, tested
   and built in metal alone at both grades, but not yet through a whole
-  sign-off, so it is not released.
+  sign-off, so it is not released in 1.4.1 (release 1.5 signs it off).
 * Flat timing at the 1.1667 GHz top reads +3.1 ps at SS, on the seed that
   the register file sends into lane 0, whose repeaters the top's repair
   sized against the lane's timing view (run record "Release 1.4.1").

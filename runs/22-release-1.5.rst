@@ -270,8 +270,10 @@ What was not run
 * ``make check-bad-inputs`` without ``ECO`` was not run on its own; the
   released levels' eleven bad inputs ran inside each ECO run.
 * The bad inputs of the hand-off check (``make check-handoff-sdc-bad``)
-  were not run in this run. They read the lane's hand-off, and the ECO2
-  hand-off has no lane of its own: its lane's files are ECO1's, copied.
+  ran at the ECO1 levels of both grades, after the hand-offs (4 of 4 failed
+  on their bad inputs at each grade), but not at the ECO2 levels. They read
+  the lane's hand-off, and the ECO2 hand-off has no lane of its own: its
+  lane's files are ECO1's, copied.
 * The cause of the 0.8 ps of ``clk_core`` skew and insertion at the
   1.1667 GHz ECO2 top, and of the 2.0 ps on ECO1's read path into
   ``axi_rdata[0]``, was not traced.

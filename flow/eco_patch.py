@@ -9,6 +9,7 @@
 import fnmatch
 import gzip
 import hashlib
+import os
 import re
 import subprocess
 import sys
@@ -143,6 +144,7 @@ WIDTH = EVEN + 2 * BIASED
 ROUNDS = 16
 MASK = (1 << WIDTH) - 1
 current_round = [0]
+counterexamples = []
 
 
 def random_bits(seed, count):
@@ -158,6 +160,13 @@ def leaf_bits(leaf):
     if leaf[0] == "const":
         return MASK if leaf[1] == "1'b1" else 0
     seed = repr((current_round[0], leaf)).encode()
+    if current_round[0] == "solver":
+        # The solver's counterexamples in the low bits, random bits above
+        bits = random_bits(seed, WIDTH)
+        for index, pattern in enumerate(counterexamples):
+            if leaf in pattern:
+                bits = bits & ~(1 << index) | pattern[leaf] << index
+        return bits
     draws = [random_bits(seed + bytes([draw]), BIASED) for draw in range(1, 9)]
     sparse = draws[0] & draws[1] & draws[2] & draws[3]
     dense = draws[4] | draws[5] | draws[6] | draws[7]
@@ -165,8 +174,12 @@ def leaf_bits(leaf):
 
 
 class Netlist:
-    def __init__(self, path, top, library):
+    def __init__(self, path, top, library, renames=None):
         self.ports, self.cells, self.aliases = read_netlist(path, top)
+        for old, new in (renames or {}).items():
+            if old not in self.cells:
+                raise SystemExit(f"{path}: bound spare {old} is missing")
+            self.cells[new] = self.cells.pop(old)
         self.directions, self.functions, self.sequential = library
         self.driver = {}
         for name, (master, pins) in self.cells.items():
@@ -185,6 +198,12 @@ class Netlist:
                 self.driver[port] = ("", port)
         self.values = {}
         self.compiled = {}
+
+    def rename(self, old, new):
+        self.cells[new] = self.cells.pop(old)
+        for net, (cell, pin) in list(self.driver.items()):
+            if cell == old:
+                self.driver[net] = (new, pin)
 
     def is_leaf_cell(self, name):
         master = self.cells[name][0]
@@ -260,7 +279,7 @@ class Netlist:
 # MITER
 # Both cones in CNF, one variable a net and the leaves shared, with their
 # outputs required to differ. z3 finds it satisfiable where they can differ.
-def differs(first, first_net, second, second_net, path):
+def differs(first, first_net, second, second_net, path, model=None):
     variables = {}
     clauses = []
 
@@ -315,6 +334,13 @@ def differs(first, first_net, second, second_net, path):
     verdict = [line for line in answer if line in ("s SATISFIABLE", "s UNSATISFIABLE")]
     if len(verdict) != 1:
         raise SystemExit(f"z3 gave no answer on {path}")
+    if model is not None and verdict[0] == "s SATISFIABLE":
+        leaves = {number: key[1] for key, number in variables.items() if isinstance(key, tuple) and key[0] == "leaf"}
+        for line in answer:
+            if line.startswith("v "):
+                for literal in map(int, line.split()[1:]):
+                    if abs(literal) in leaves:
+                        model[leaves[abs(literal)]] = int(literal > 0)
     return verdict[0] == "s SATISFIABLE"
 
 
@@ -322,14 +348,15 @@ def ones(value):
     return bin(value).count("1")
 
 
-def free_spares(netlist):
+def free_spares(netlist, bound=()):
     """The released spare cells (spare_g<N>_*), each checked to be free: every
     input of a gate and each flop's D on a tie cell of its group, no output
-    read but a flop's scan output on its way to the next scan input"""
+    read but a flop's scan output on its way to the next scan input. Spares
+    that an earlier metal-only ECO bound are logic like any other."""
     groups = {}
     for name in netlist.cells:
         match = re.match(r"spare_g(\d+)_", name)
-        if match:
+        if match and name not in bound:
             groups.setdefault(match.group(1), []).append(name)
     loads = {}
     for name, (master, pins) in netlist.cells.items():
@@ -385,13 +412,110 @@ def free_spares(netlist):
     return spares
 
 
+def read_bound(path):
+    """Spares bound by an earlier metal-only ECO, a line each: the spare and
+    the register that it holds, or '-' for a gate"""
+    bound, renames = set(), {}
+    if path:
+        for line in open(path):
+            fields = line.split()
+            if len(fields) != 2:
+                raise SystemExit(f"{path}: line not understood: {line.strip()}")
+            bound.add(fields[0])
+            if fields[1] != "-":
+                renames[fields[0]] = fields[1]
+    return bound, renames
+
+
+def driven_netlist(released, patched, net, function):
+    """The released netlist with the loads of one net moved to a copy of a
+    patched net's cone, for the solver, or None where that cone reads a new
+    register"""
+    merged = Netlist.__new__(Netlist)
+    merged.ports, merged.aliases = released.ports, released.aliases
+    merged.directions, merged.functions, merged.sequential = released.directions, released.functions, released.sequential
+    merged.values, merged.compiled = {}, released.compiled
+    merged.cells = {}
+    for name, (master, pins) in released.cells.items():
+        if net in pins.values() and not any(n == net and released.directions[master].get(p) == "output"
+                                            for p, n in pins.items()):
+            pins = {p: (f"driven:{function}" if n == net else n) for p, n in pins.items()}
+        merged.cells[name] = (master, pins)
+    merged.driver = dict(released.driver)
+
+    def mapped(patched_net):
+        leaf = patched.leaf(patched_net)
+        if leaf is None:
+            return f"driven:{patched_net}"
+        if leaf[0] == "register":
+            if leaf[1] not in released.cells:
+                return None
+            return released.cells[leaf[1]][1].get(leaf[2])
+        if leaf[0] in ("port", "const"):
+            return leaf[1]
+        return None
+
+    root = mapped(function)
+    if root is None:
+        return None
+    if root != f"driven:{function}":
+        for name, (master, pins) in merged.cells.items():
+            if f"driven:{function}" in pins.values():
+                merged.cells[name] = (master, {p: (root if n == f"driven:{function}" else n) for p, n in pins.items()})
+        return merged
+    seen, stack = set(), [function]
+    while stack:
+        current = stack.pop()
+        if current in seen or patched.leaf(current) is not None:
+            continue
+        seen.add(current)
+        cell, _ = patched.driver[current]
+        master, pins = patched.cells[cell]
+        copied = {}
+        for pin, pin_net in pins.items():
+            if not pin_net:
+                continue
+            if patched.directions[master].get(pin) == "output":
+                copied[pin] = f"driven:{pin_net}"
+                merged.driver[f"driven:{pin_net}"] = (f"driven:{cell}", pin)
+            else:
+                copied[pin] = mapped(pin_net)
+                if copied[pin] is None:
+                    return None
+                stack.append(pin_net)
+        merged.cells[f"driven:{cell}"] = (master, copied)
+    return merged
+
+
 def main():
     released_path, patched_path, top, out_path, excluded = sys.argv[1:6]
     library = read_library(sys.argv[6:])
     directions = library[0]
-    released = Netlist(released_path, top, library)
+
+    # A spare flop that an earlier ECO bound takes the name of the register
+    # that it holds, so that the two netlists' registers match by name. The
+    # patch names it as the layout does.
+    bound, renames = read_bound(os.environ.get("ECO_BOUND", ""))
+    drive_again = os.environ.get("ECO_DRIVE_AGAIN") == "1"
+    layout_names = {new: old for old, new in renames.items()}
+    released = Netlist(released_path, top, library, renames)
     patched = Netlist(patched_path, top, library)
     excluded = [re.compile(fnmatch.translate(pattern)) for pattern in excluded.split()]
+
+    # Synthesis names a register after its cell type too ($_DFF_P_ or
+    # $_DFFE_PP_), so a register that gains or loses an enable comes back
+    # under a new name. It keeps its released name.
+    def base_name(name):
+        return re.sub(r"\$_\w+_$", "", name)
+    lost = {}
+    for name in released.cells:
+        if released.is_register(name) and name not in patched.cells:
+            lost.setdefault(base_name(name), []).append(name)
+    for name in [name for name in patched.cells if patched.is_register(name) and name not in released.cells]:
+        match = lost.get(base_name(name), [])
+        if len(match) == 1:
+            patched.rename(name, match[0])
+            print(f"register {name} keeps its released name {match[0]}")
 
     # CHANGED POINTS
     released_points = released.points()
@@ -442,9 +566,15 @@ def main():
             reads_new[current] = any(reads_new[n] for n in inputs)
             stack.pop()
         return reads_new[net]
+    # ECO_SAT_SCOPE names registers (patterns) whose inputs the solver decides
+    # in any case, for a change that random bits rarely reach, such as a
+    # copy's enable under one write address and a failed check.
+    scope = [re.compile(fnmatch.translate(pattern)) for pattern in os.environ.get("ECO_SAT_SCOPE", "").split()]
+    def in_scope(point):
+        return point[0] == "pin" and any(pattern.match(point[1]) for pattern in scope)
     solved = 0
     for point, net in sorted(patched_points.items()):
-        if point in found or point not in released_points or not depends_on_new(net):
+        if point in found or point not in released_points or not (depends_on_new(net) or in_scope(point)):
             continue
         solved += 1
         if differs(released, released_points[point], patched, net, f"{out_path}.cnf"):
@@ -463,7 +593,7 @@ def main():
                                if released.is_register(name) and name not in patched.cells)
     # Lockup latches come with the scan chains and spare cells with the
     # layout, after synthesis. Only free spares are skipped.
-    spares = free_spares(released)
+    spares = free_spares(released, bound)
     removed_registers = [name for name in removed_registers
                          if not name.startswith("scan_lockup_") and name not in spares]
     if removed_registers:
@@ -479,6 +609,197 @@ def main():
             bits = released.value(net)
             if least <= ones(bits) <= WIDTH - least:
                 released_nets.setdefault(bits, net)
+
+    # DRIVEN AGAIN
+    # With ECO_DRIVE_AGAIN=1, where one released net, given a new function,
+    # mends several changed register inputs (an enable that now has one more
+    # term, say), its loads move to that function's new cone and the released
+    # cones stay. Every point that the net reaches must then match, in every
+    # round of bits. The new cones then take no net of an output port.
+    loads = {}
+    for name, (master, pins) in released.cells.items():
+        for pin, net in pins.items():
+            if net and released.directions[master].get(pin) == "input":
+                loads.setdefault(net, []).append((name, pin))
+    points_on = {}
+    for point, net in released_points.items():
+        points_on.setdefault(net, []).append(point)
+
+    def reach(net):
+        """The nets that a released net reaches through gates"""
+        seen, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for cell, _ in loads.get(current, []):
+                if released.is_leaf_cell(cell):
+                    continue
+                master, pins = released.cells[cell]
+                stack.extend(n for p, n in pins.items() if n and released.directions[master].get(p) == "output")
+        return seen
+
+    def cone(netlist, net):
+        seen, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if netlist.leaf(current) is None:
+                master, pins = netlist.cells[netlist.driver[current][0]]
+                stack.extend(n for p, n in pins.items() if netlist.directions[master].get(p) == "input")
+        return seen
+
+    def patched_cost(net):
+        """Gates that a patched net's cone needs beyond released nets"""
+        count, seen, stack = 0, set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or patched.leaf(current) is not None:
+                continue
+            seen.add(current)
+            if current != net and patched.value(current) in released_nets:
+                continue
+            count += 1
+            master, pins = patched.cells[patched.driver[current][0]]
+            stack.extend(n for p, n in pins.items() if directions[master].get(p) == "input")
+        return count
+
+    def forced(net, bits, targets):
+        released.values = {net: bits}
+        return {point: released.value(released_points[point]) for point in targets}
+
+    pin_changes = {point: net for point, net in changed if point[0] == "pin" and point in released_points}
+    uses = {}
+    for point in pin_changes:
+        for net in cone(released, released_points[point]):
+            uses.setdefault(net, set()).add(point)
+    candidates = sorted((net for net, users in uses.items() if len(users) > 1 and net in loads),
+                        key=lambda net: (-len(uses[net]), net)) if drive_again else []
+    patched.values = {}
+    patched_bits = {net: patched.value(net) for net, driver in patched.driver.items() if driver[0]} if candidates else {}
+    counterexample_of = {}
+    driven = []
+    moved = set()
+    for net in candidates:
+        if not uses[net] & (set(pin_changes) - moved):
+            continue
+        reached = reach(net)
+        targets = [point for n in reached for point in points_on.get(n, [])]
+        # A net that reaches many more registers than it mends is left alone:
+        # the solver would have to clear every one of them.
+        if any(point[0] != "pin" or point not in patched_points or point in moved for point in targets) \
+                or len(targets) > 2 * len(uses[net] - moved):
+            continue
+        wanted = {point: patched_bits[patched_points[point]] for point in targets}
+        low = forced(net, 0, targets)
+        high = forced(net, MASK, targets)
+        care = value = 0
+        fits = True
+        for point in targets:
+            seen = low[point] ^ high[point]
+            if (low[point] ^ wanted[point]) & ~seen & MASK:
+                fits = False
+                break
+            need = ~(high[point] ^ wanted[point]) & seen & MASK
+            if (need ^ value) & care & seen:
+                fits = False
+                break
+            care |= seen
+            value |= need
+        if not fits or ones(care) < least:
+            continue
+
+        # Random bits rarely reach a change that the solver found. Its
+        # counterexamples for the inputs that the net mends say what the net
+        # must carry there too.
+        examples = []
+        for point in sorted(uses[net] - moved)[:WIDTH]:
+            if point not in counterexample_of:
+                pattern = {}
+                differs(released, released_points[point], patched, patched_points[point], f"{out_path}.cnf", pattern)
+                counterexample_of[point] = pattern
+            if counterexample_of[point]:
+                examples.append(counterexample_of[point])
+        solver_care = solver_value = 0
+        if examples:
+            counterexamples[:] = examples
+            current_round[0] = "solver"
+            patched.values = {}
+            solver_wanted = {point: patched.value(patched_points[point]) for point in targets}
+            solver_low = forced(net, 0, targets)
+            solver_high = forced(net, MASK, targets)
+            example_mask = (1 << len(examples)) - 1
+            for point in targets:
+                seen = (solver_low[point] ^ solver_high[point]) & example_mask
+                if (solver_low[point] ^ solver_wanted[point]) & ~seen & example_mask:
+                    fits = False
+                    break
+                need = ~(solver_high[point] ^ solver_wanted[point]) & seen
+                if (need ^ solver_value) & solver_care & seen:
+                    fits = False
+                    break
+                solver_care |= seen
+                solver_value |= need
+            current_round[0] = 0
+            released.values = {}
+            patched.values = {}
+            if not fits:
+                continue
+        # The new function is looked for in the new cones of the inputs that
+        # the net mends, where the patched netlist computes it.
+        near = set()
+        for point in uses[net] - moved:
+            near |= cone(patched, patched_points[point])
+        matches = [n for n in near if n in patched_bits and (patched_bits[n] ^ value) & care == 0]
+        if examples and matches:
+            current_round[0] = "solver"
+            patched.values = {}
+            matches = [n for n in matches if (patched.value(n) ^ solver_value) & solver_care == 0]
+            current_round[0] = 0
+            patched.values = {}
+        if not matches:
+            continue
+        function = None
+        for candidate in sorted(matches, key=lambda n: (patched_cost(n), n))[:16]:
+            merged = driven_netlist(released, patched, net, candidate)
+            if merged is None:
+                continue
+            if not any(differs(merged, merged.cells[point[1]][1][point[2]], patched, patched_points[point],
+                               f"{out_path}.cnf") for point in targets):
+                function = candidate
+                break
+        if function is None:
+            continue
+        good = True
+        for round_number in range(ROUNDS):
+            current_round[0] = round_number
+            released.values = {}
+            patched.values = {}
+            bits = patched.value(function)
+            wanted = {point: patched.value(patched_points[point]) for point in targets}
+            if forced(net, bits, targets) != wanted:
+                good = False
+                break
+        current_round[0] = 0
+        released.values = {}
+        patched.values = {}
+        if not good:
+            continue
+        driven.append((net, function, reached))
+        moved.update(targets)
+        print(f"released net {net} driven again by {function}: {len(targets)} points")
+    changed = [(point, net) for point, net in changed if point not in moved]
+    forbidden = set()
+    for net, function, reached in driven:
+        forbidden |= reached - {net}
+        for cell, pin in loads[net]:
+            changed.append((("pin", cell, pin), function))
+    if drive_again:
+        released_nets = {bits: net for bits, net in released_nets.items()
+                         if net not in forbidden and net not in released.ports}
 
     # KEPT CONES
     # Where a released register input changes by the XOR of one net of its new
@@ -590,8 +911,16 @@ def main():
             raise SystemExit(f"new register {name} has no released register on its clock {clock}")
         clock_peers[name] = peers
 
+    # A new gate whose patched output net bears a port's name drives a net of
+    # its own: the layout joins a net of that name to the port.
+    if drive_again:
+        for name, (master, pins) in gates.items():
+            for pin, net in pins.items():
+                if directions[master].get(pin) == "output" and (net in released.ports or net in patched.ports):
+                    layout_names[net] = f"{net}_inner"
+
     def tcl(value):
-        return "{" + str(value) + "}"
+        return "{" + str(layout_names.get(value, value)) + "}"
 
     with open(out_path, "w") as out:
         out.write(f"# Generated by flow/eco_patch.py from {released_path} and {patched_path}\n")

@@ -12,10 +12,11 @@ endif
 # ECO=eco1 builds the ECO levels in build/eco1 from the released 1.1667 GHz databases in build, with the
 # patched copy of the RTL and tests (eco.mk). With GRADE=1g25 it builds them in build/1g25/eco1 from the
 # released databases of that grade in build/1g25, with the same patches and scripts. ECO=eco2 makes its
-# patched copy from ECO1's copy of the same grade, in build/eco2 or build/1g25/eco2.
+# patched copy from ECO1's copy of the same grade, in build/eco2 or build/1g25/eco2, and ECO=eco3 from
+# ECO2's, in build/eco3 or build/1g25/eco3.
 ECO ?=
-ifneq ($(filter-out eco1 eco2,$(ECO)),)
-$(error ECO is empty, eco1 or eco2, not $(ECO))
+ifneq ($(filter-out eco1 eco2 eco3,$(ECO)),)
+$(error ECO is empty, eco1, eco2 or eco3, not $(ECO))
 endif
 
 SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO))
@@ -76,11 +77,11 @@ LANE_RTL := $(sort $(wildcard rtl/lane/*.v rtl/lane/*.sv)) $(COMMON_SOURCES)
 TOP_RTL := $(sort $(wildcard rtl/top/*.v rtl/top/*.sv)) $(COMMON_SOURCES)
 
 # An ECO builds from its patched copy: the released files and those that its RTL patches add. ECO2's
-# patches apply on top of ECO1's.
+# patches apply on top of ECO1's, and ECO3's on top of ECO2's.
 ifneq ($(ECO),)
 ECO_DIR := eco/$(ECO)
 ECO_SRC := $(BUILD)/src
-ECO_CHAIN := $(if $(filter eco2,$(ECO)),eco1) $(ECO)
+ECO_CHAIN := $(if $(filter eco2,$(ECO)),eco1)$(if $(filter eco3,$(ECO)),eco1 eco2) $(ECO)
 ECO_PATCHED := $(shell sed -n 's|^+++ b/||p' $(foreach eco,$(ECO_CHAIN),eco/$(eco)/rtl.patch))
 eco_copy = $(addprefix $(ECO_SRC)/,$(sort $(1) $(filter $(2),$(ECO_PATCHED))))
 LANE_RTL := $(call eco_copy,$(LANE_RTL),rtl/lane/% rtl/common/%)
@@ -123,9 +124,11 @@ ppg_top_CLOCK_LAYERS := M4-M7
 ppg_top_PLACE_DENSITY := 0.50
 
 # A level's functional SDC reads the level's own constraints and the grade's figures, so a stage depends
-# on all three files. ECO2's constraints also read ECO1's.
+# on all three files. ECO2's constraints also read ECO1's, and ECO3's those of both.
 sdc_files = $(sort $($(1)_SDC) constraints/$(1).func.sdc $(GRADE_FILE) \
-	$(if $(filter eco2,$(ECO)),$(wildcard constraints/$(1)_eco1.func.sdc constraints/$(1)$(SUFFIX:_eco2=_eco1).func.sdc)))
+	$(if $(filter eco2,$(ECO)),$(wildcard constraints/$(1)_eco1.func.sdc constraints/$(1)$(SUFFIX:_eco2=_eco1).func.sdc)) \
+	$(if $(filter eco3,$(ECO)),$(foreach eco,eco1 eco2,$(wildcard constraints/$(1)_$(eco).func.sdc \
+	constraints/$(1)$(SUFFIX:_eco3=_$(eco)).func.sdc))))
 
 # STAGES
 # Each stage reads the database of the one before and writes its own. A stage
@@ -470,14 +473,15 @@ spare-pictures: $(BUILD)/ppg_lane/reports/spares.png $(BUILD)/ppg_top/reports/sp
 # Every level to GDS, then sign-off on the lane, then on the top (which needs
 # the lane's run), then the own checks. One whole sign-off at a time. The
 # grade then signs off its ECO levels the same way: ECO1's lane and top, then
-# ECO2's top, which is made from ECO1's and takes ECO1's lane.
+# ECO2's top, which is made from ECO1's and takes ECO1's lane, then ECO3's lane
+# and top, made from ECO1's lane and ECO2's top.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and
 # ECO_SIGNOFF_FLAGS does so for the ECO levels. Sign-off refuses --record
 # together with --release, which compares with the record: run the release
 # bars on their own.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
-SIGNOFF_ECOS := $(if $(ECO),,eco1 eco2)
+SIGNOFF_ECOS := $(if $(ECO),,eco1 eco2 eco3)
 SIGNOFF_LEVELS := $(if $(filter eco2,$(ECO)),ppg_top,$(LEVELS))
 signoff: $(SIGNOFF_LEVELS)
 	status=0; \

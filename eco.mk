@@ -2,7 +2,8 @@
 # make ECO=eco1 ppg_lane ppg_top builds the ECO levels in build/eco1, or in build/1g25/eco1 with
 # GRADE=1g25. The released levels of the grade (build or build/1g25) are built first and stay as they
 # are: each ECO level starts from its released final database (the lane) or final DEF (the top), and
-# adds the cones that differ between the released netlist and the patched copy's synthesis.
+# adds the cones that differ between the released netlist and the patched copy's synthesis. ECO3 is
+# made the same way from ECO1's lane and ECO2's top of the grade.
 ifneq ($(ECO),)
 RELEASED := build$(if $(GRADE),/$(GRADE))
 
@@ -22,13 +23,15 @@ $(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
 else
-# ECO2 copies ECO1's patched copy of the same grade and applies its own patches to it. The stamp holds
-# everything that the copy follows from: the released sources and both ECOs' patches.
-ECO_BASE_SRC := $(RELEASED)/eco1/src
+# ECO2 copies ECO1's patched copy of the same grade and applies its own patches to it, and ECO3 does so
+# with ECO2's. The stamp holds everything that the copy follows from: the released sources and the
+# patches of every ECO up to this one.
+ECO_PREVIOUS := $(word $(words $(ECO_CHAIN)),x $(ECO_CHAIN))
+ECO_BASE_SRC := $(RELEASED)/$(ECO_PREVIOUS)/src
 $(ECO_BASE_SRC)/applied: FORCE
-	@$(MAKE) --no-print-directory ECO=eco1 $@
-$(ECO_SRC)/stamps/copy: $(ECO_PATCHES) $(sort $(wildcard eco/eco1/*.patch)) $(sort $(shell find $(ECO_COPIED) -type f)) \
-		$(ECO_BASE_SRC)/applied FORCE
+	@$(MAKE) --no-print-directory ECO=$(ECO_PREVIOUS) $@
+$(ECO_SRC)/stamps/copy: $(ECO_PATCHES) $(sort $(foreach eco,$(filter-out $(ECO),$(ECO_CHAIN)),$(wildcard eco/$(eco)/*.patch))) \
+		$(sort $(shell find $(ECO_COPIED) -type f)) $(ECO_BASE_SRC)/applied FORCE
 	$(call stamp,$(ECO_COPIED))
 $(ECO_SRC)/applied: $(ECO_SRC)/stamps/copy
 	@echo "$(ECO): patched copy"
@@ -58,35 +61,65 @@ check-error-word-bad:
 .PHONY: check-error-word check-error-word-bad
 
 # ECO2 is made in metal only, from the ECO1 top's layout, by stages of its own. The layout rules below
-# serve ECO1 alone.
-ifeq ($(ECO),eco1)
+# serve ECO1 and ECO3.
+ifneq ($(filter eco1 eco3,$(ECO)),)
 
-# RELEASED LEVELS
-RELEASED_FILES := $(addprefix $(RELEASED)/ppg_lane/,final.odb final.v) $(addprefix $(RELEASED)/ppg_top/,final.def final.v)
+# START LEVELS
+# ECO1 starts from the released levels, ECO3 from ECO1's lane and ECO2's top.
+ECO_FROM_ppg_lane := $(RELEASED)$(if $(filter eco3,$(ECO)),/eco1)
+ECO_FROM_ppg_top := $(RELEASED)$(if $(filter eco3,$(ECO)),/eco2)
+RELEASED_FILES := $(addprefix $(ECO_FROM_ppg_lane)/ppg_lane/,final.odb final.def final.v) \
+	$(addprefix $(ECO_FROM_ppg_top)/ppg_top/,final.def final.v)
 released:
+ifeq ($(ECO),eco1)
 	@$(MAKE) --no-print-directory ECO= ppg_lane ppg_top
+else
+	@$(MAKE) --no-print-directory ECO=eco1 ppg_lane ppg_top
+	@$(MAKE) --no-print-directory ECO=eco2 ppg_top
+endif
 $(RELEASED_FILES): released ;
 .PHONY: released
 
 # STAGES
-# 2_start reads the released level, 3_patch adds the changed cones with their places, pins, clocks and
+# 2_start reads the start level, 3_patch adds the changed cones with their places, pins, clocks and
 # scan, and 4_route routes what the patch changed, repairs with new and resized cells only, and fills.
-ECO_START_ppg_lane := $(RELEASED)/ppg_lane/final.odb
-ECO_START_ppg_top := $(RELEASED)/ppg_top/final.def
-ECO_PINS_ppg_lane := $(ECO_DIR)/ppg_lane.pins.tcl
+ECO_START_ppg_lane := $(ECO_FROM_ppg_lane)/ppg_lane/final.odb
+ECO_START_ppg_top := $(ECO_FROM_ppg_top)/ppg_top/final.def
+ECO_PINS_ppg_lane := $(wildcard $(ECO_DIR)/ppg_lane.pins.tcl)
 ECO_PINS_ppg_top :=
 
+# ECO3 mends enables and similar nets that feed many registers: the patch script gives such a net a new
+# driver where that serves, and leaves the released cones in place. The copies' enable in the register
+# file changes only under one write address and a failed seed check, which random bits don't reach, so
+# the solver decides every register input there.
+ECO_PATCH_ENV_ppg_lane := $(if $(filter eco3,$(ECO)),ECO_DRIVE_AGAIN=1)
+ECO_PATCH_ENV_ppg_top := $(if $(filter eco3,$(ECO)),ECO_DRIVE_AGAIN=1 ECO_SAT_SCOPE="u_regs.*")
+
+# ECO2's top holds spare cells that its binding took. The patch script treats them as logic, and the
+# spare flop under the name of the register that it holds.
+ifeq ($(ECO),eco3)
+ECO_BOUND_ppg_top := $(BUILD)/ppg_top/bound_spares.txt
+$(ECO_FROM_ppg_top)/ppg_top/3_spares.record: released ;
+$(ECO_BOUND_ppg_top): $(ECO_FROM_ppg_top)/ppg_top/3_spares.record
+	@mkdir -p $(@D)
+	@echo 'source $<; foreach entry $$used { lassign $$entry name master role; \
+		puts "$$name [expr {[lindex $$role 0] eq "register" ? [lindex $$role 1] : "-"}]" }' | tclsh > $@.new
+	@mv $@.new $@
+endif
+
 define eco_rules
-$(BUILD)/$(1)/stamps/2_start: $(ECO_START_$(1)) $(RELEASED)/$(1)/final.v flow/eco_start.tcl $($(1)_MACRO_LEFS) FORCE
+$(BUILD)/$(1)/stamps/2_start: $(ECO_START_$(1)) $(ECO_FROM_$(1))/$(1)/final.v flow/eco_start.tcl $($(1)_MACRO_LEFS) FORCE
 	$$(call stamp,)
 $(BUILD)/$(1)/2_start.odb: $(BUILD)/$(1)/stamps/2_start
 	$$(call layout_stage,$(1),2_start,1_synth.v,eco_start,START_IN=$(ECO_START_$(1)))
 
-$(BUILD)/$(1)/stamps/patch: $(RELEASED)/$(1)/final.v $(BUILD)/$(1)/1_synth.v flow/eco_patch.py $($(1)_MACRO_LIBS) FORCE
-	$$(call stamp,$(SYNTH_LIBS))
+$(BUILD)/$(1)/stamps/patch: $(ECO_FROM_$(1))/$(1)/final.v $(BUILD)/$(1)/1_synth.v flow/eco_patch.py $($(1)_MACRO_LIBS) \
+		$(ECO_BOUND_$(1)) FORCE
+	$$(call stamp,$(SYNTH_LIBS) $(ECO_PATCH_ENV_$(1)))
 $(BUILD)/$(1)/patch.tcl: $(BUILD)/$(1)/stamps/patch
 	@echo "$(1): patch"
-	@python3 flow/eco_patch.py $(RELEASED)/$(1)/final.v $(BUILD)/$(1)/1_synth.v $(1) $$@ "scan_out*" \
+	@$(ECO_PATCH_ENV_$(1)) $(if $(ECO_BOUND_$(1)),ECO_BOUND=$(ECO_BOUND_$(1))) python3 flow/eco_patch.py $(ECO_FROM_$(1))/$(1)/final.v \
+		$(BUILD)/$(1)/1_synth.v $(1) $$@ "scan_out*" \
 		$(SYNTH_LIBS) $($(1)_MACRO_LIBS) > $(BUILD)/$(1)/logs/patch.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/logs/patch.log; exit 1; }
 	@head -1 $(BUILD)/$(1)/logs/patch.log
@@ -115,21 +148,28 @@ $(BUILD)/%/reports/eco_cells.png: $(BUILD)/%/final.def flow/eco_picture.py
 	@mkdir -p $(@D)
 	$(STREAM_CMD) -rd def_file=$< -rd start_def=$(ECO_START_DEF_$*) \
 		-rd lefs="$(CELL_LEFS) $($*_MACRO_LEFS)" -rd image=$@ -r flow/eco_picture.py
-ECO_START_DEF_ppg_lane := $(RELEASED)/ppg_lane/final.def
-ECO_START_DEF_ppg_top := $(RELEASED)/ppg_top/final.def
+ECO_START_DEF_ppg_lane := $(ECO_FROM_ppg_lane)/ppg_lane/final.def
+ECO_START_DEF_ppg_top := $(ECO_FROM_ppg_top)/ppg_top/final.def
 
 # The ECO lane's picture in its run record (runs/images/15-eco1-lane.png for the 1.1667 GHz grade,
-# runs/images/18-eco1-1g25-lane.png for the 1.25 GHz grade) is generated here and committed with this rule
+# runs/images/18-eco1-1g25-lane.png for the 1.25 GHz grade) is generated here and committed with this
+# rule, and ECO3's pictures of both levels (runs/images/23-eco3[-1g25]-lane.png and -top.png) as well.
+ifeq ($(ECO),eco1)
 ECO_PICTURE := runs/images/$(if $(GRADE),18-eco1-$(GRADE)-lane.png,15-eco1-lane.png)
 eco-picture: $(BUILD)/ppg_lane/reports/eco_cells.png
 	cp $< $(ECO_PICTURE)
+else
+eco-picture: $(BUILD)/ppg_lane/reports/eco_cells.png $(BUILD)/ppg_top/reports/eco_cells.png
+	cp $(BUILD)/ppg_lane/reports/eco_cells.png runs/images/23-eco3$(if $(GRADE),-$(GRADE))-lane.png
+	cp $(BUILD)/ppg_top/reports/eco_cells.png runs/images/23-eco3$(if $(GRADE),-$(GRADE))-top.png
+endif
 .PHONY: eco-picture
 
 # PATHS THROUGH THE NEW LOGIC
 # The worst setup and hold path through the ECO's cells at SS and FF, timed
 # flat across the levels as the own flat timing check times them, and the
 # read-back paths into axi_rdata through them
-ECO_CELL_PATTERNS := $(ECO)_* u_error.* u_regs.error_request* u_regs.u_error_ack_sync.*
+ECO_CELL_PATTERNS := $(ECO)_* $(if $(filter eco1,$(ECO)),u_error.* u_regs.error_request* u_regs.u_error_ack_sync.*)
 $(CHECKS)/eco/paths_%.txt: $(CHECK_CELLS) FORCE
 	@mkdir -p $(@D)
 	@$(call check_layout,scripts/eco_paths.tcl,$(call timing_settings,ppg_top.func.$*) ECO_CELLS="$(ECO_CELL_PATTERNS)",$@)
@@ -137,6 +177,7 @@ $(CHECKS)/eco/paths_%.txt: $(CHECK_CELLS) FORCE
 	@exit $$(cat $@.status)
 eco-paths: $(CHECKS)/eco/paths_slow.txt $(CHECKS)/eco/paths_fast.txt
 .PHONY: eco-paths
+ifeq ($(ECO),eco1)
 # The top bench's error test error_sources, edited to saturate the codes that its errors change, must
 # fail on the saturation assertion.
 check-bench-bad: $(ECO_SRC)/applied
@@ -151,13 +192,31 @@ check-bench-bad: $(ECO_SRC)/applied
 	else echo "error_sources: no saturation reported  pass"; echo "1 passed, 0 failed"; fi > ../bench.log; \
 	echo 0 > ../bench.log.status
 	@sh scripts/verdict.sh --bad $(BAD)/bench.log
+else
+# Each of ECO3's three tests, run on the grade's ECO2 RTL, where the faults stand, must fail on its own
+# message.
+ECO3_TESTS := seed_guard first_update divided_clock
+ECO3_FAULT_seed_guard := seed guard: PRBS lane stuck or off the model
+ECO3_FAULT_first_update := first-word update: run split between old and new settings
+ECO3_FAULT_divided_clock := divided clock: STORE_CMD response off the chip's cycle
+check-bench-bad: $(ECO_SRC)/applied $(ECO_BASE_SRC)/applied
+	@rm -rf $(BAD)/bench
+	@mkdir -p $(BAD)/bench
+	@cp -r $(ECO_BASE_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(BAD)/bench/
+	@$(foreach test,$(ECO3_TESTS),cd $(BAD)/bench && sh $(CURDIR)/tools/bench.sh +test=$(test) > run_$(test).txt 2>&1; \
+	line=$$(grep -m1 -F "$(ECO3_FAULT_$(test))" build/bench/*/$(test).log); \
+	if [ -n "$$line" ]; then echo "$$line  FAIL"; echo "0 passed, 1 failed"; \
+	else echo "$(test): its fault is not reported  pass"; echo "1 passed, 0 failed"; fi > ../bench_$(test).log; \
+	echo 0 > ../bench_$(test).log.status; cd $(CURDIR);)
+	@sh scripts/verdict.sh --bad $(addprefix $(BAD)/bench_,$(addsuffix .log,$(ECO3_TESTS)))
+endif
 
 # The patch script skips only free spare cells. With one spare inverter's input moved off its tie cell
 # in the released lane netlist, it must stop on that spare.
-check-spare-skip-bad: $(RELEASED)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
+check-spare-skip-bad: $(ECO_FROM_ppg_lane)/ppg_lane/final.v $(BUILD)/ppg_lane/1_synth.v
 	@mkdir -p $(BAD)
-	@sed -f tests/checks/eco_spare_in_use.sed $(RELEASED)/ppg_lane/final.v > $(BAD)/spare_released.v
-	@cmp -s $(RELEASED)/ppg_lane/final.v $(BAD)/spare_released.v && { echo "the bad input's edit did not apply"; exit 1; } || true
+	@sed -f tests/checks/eco_spare_in_use.sed $(ECO_FROM_ppg_lane)/ppg_lane/final.v > $(BAD)/spare_released.v
+	@cmp -s $(ECO_FROM_ppg_lane)/ppg_lane/final.v $(BAD)/spare_released.v && { echo "the bad input's edit did not apply"; exit 1; } || true
 	@python3 flow/eco_patch.py $(BAD)/spare_released.v $(BUILD)/ppg_lane/1_synth.v ppg_lane $(BAD)/spare_patch.tcl "scan_out*" \
 		$(SYNTH_LIBS) > $(BAD)/spare_patch.txt 2>&1; \
 	line=$$(grep -m1 'spare spare_g0_inv0 is in use' $(BAD)/spare_patch.txt); \

@@ -32,7 +32,7 @@ lane_stream() {
   function_check ppg_top_eco1 lock,design,bench
 }
 
-# SIGN-OFF: FUNCTION OF THE TOP, ITS 1.25 GHZ GRADE AT 800 PS AND THE ECO2 TOP
+# SIGN-OFF: FUNCTION OF THE TOP, ITS 1.25 GHZ GRADE AT 800 PS AND THE ECO2 AND ECO3 LEVELS
 # ECO1's patched copy is made first here, since the lane stream's ECO1 checks and ECO2's copy both read
 # it and only one make may write it.
 top_stream() {
@@ -41,11 +41,14 @@ top_stream() {
   function_check ppg_top_1g25 lock,design,bench
   step patched-copy-eco2 make ECO=eco2 build/eco2/src/applied
   function_check ppg_top_eco2 lock,design,bench
+  step patched-copy-eco3 make ECO=eco3 build/eco3/src/applied
+  function_check ppg_lane_eco3 lock,design,bench
+  function_check ppg_top_eco3 lock,design,bench
 }
 
 # FLOW THROUGH PLACEMENT, THE TOP'S SYNTHESIS AND EARLY SIGN-OFF
 # The top's synthesis reads the lane's timing views, so it takes the lane on to routing first. The
-# 1.25 GHz grade's ECO1 and ECO2 checks follow here, since the flow ends well before the function checks.
+# 1.25 GHz grade's ECO checks follow here, since the flow ends well before the function checks.
 flow_stream() {
   step place-ppg_lane make THREADS=4 place-ppg_lane
   lane_checks > build/ci/lane_checks.out &
@@ -58,6 +61,9 @@ flow_stream() {
   function_check ppg_top_1g25_eco1 lock,design,bench
   step patched-copy-1g25-eco2 make GRADE=1g25 ECO=eco2 build/1g25/eco2/src/applied
   function_check ppg_top_1g25_eco2 lock,design
+  step patched-copy-1g25-eco3 make GRADE=1g25 ECO=eco3 build/1g25/eco3/src/applied
+  function_check ppg_lane_1g25_eco3 lock,design
+  function_check ppg_top_1g25_eco3 lock,design
 }
 
 # LANE CHECKS ON THE PLACED DATABASE

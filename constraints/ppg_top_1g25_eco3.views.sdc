@@ -1,0 +1,2 @@
+set timing_views 1
+source [file join [file dirname [info script]] ppg_top_1g25_eco3.func.sdc]

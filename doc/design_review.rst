@@ -204,14 +204,22 @@ Second review
      - Seeds stayed valid after a later write of ``POLY``, ``SEED0`` or an
        offset, so an update loaded seeds computed for another polynomial or
        offset (a wrong lane offset), or one that is zero over the new
-       polynomial's length (a PRBS stuck at zero).
+       polynomial's length (a PRBS stuck at zero). An update made while the
+       lane's source is not PRBS copies such a seed as well, and the lane
+       loads it after a later ``LANE_CFG`` write that selects PRBS and a
+       reset of the lane.
      - high
      - Any accepted write of ``POLY``, ``SEED0`` or ``OFFSET1`` to ``OFFSET3``
-       clears seeds valid, and every ``UPDATE`` checks that the lane's seed is
-       not zero over the polynomial's length.
-     - Fixed. Bench run ``seeds`` checks that seeds valid clears after writes
-       of ``POLY``, ``SEED0`` and an offset, and that a zero seed is refused
-       at ``SEED0`` and at ``UPDATE``.
+       clears seeds valid. An ``UPDATE`` of a PRBS lane is refused while the
+       lane's seed is zero over the polynomial's length or, for lanes 1 to 3,
+       while seeds are not valid. From ECO3 (release 1.6) an update copies
+       ``POLY`` and the lane's seed only when they pass these checks,
+       whatever the lane's source.
+     - Fixed in ECO3 (release 1.6). Bench run ``seeds`` checks that seeds
+       valid clears after writes of ``POLY``, ``SEED0`` and an offset, and
+       that a zero seed is refused at ``SEED0`` and at ``UPDATE``. The
+       ECO3 bench's test ``seed_guard`` covers lanes updated with another
+       source, which then select PRBS and are reset.
    * - S5
      - A store access accepted just before ``rst_core_n`` asserts loses its
        ``clk_core`` side and never gets a response, which hangs the AXI bus.

@@ -25,8 +25,10 @@ Clocks
      - DAC K, south edge under lane K
      - 1.1667 GHz
      - The same reference as ``clk_core`` at any phase. The phase must stay
-       well within one period of its value at the start of a run, because a
-       lane flags a slip once its buffer distance moves by more than one word.
+       within one period of its value when the lane's buffer started, at the
+       lane's last reset (``rst_core_n`` or its ``rst_wclkK_n``). A run's
+       first word does not restart the buffer, and a lane whose phase moves
+       further loses words and flags a slip.
    * - ``clk_axi_out``
      - to the management fabric, north edge
      - 583.3 MHz
@@ -68,9 +70,10 @@ access that ``rst_axi_n`` interrupts gets no response.
 
 The lanes take ``rst_core_n`` through the top's synchronizer and one more
 flop, so a lane's output turns to the idle code within six ``tx_wclk`` cycles
-of ``rst_core_n`` falling. During ``rst_wclkK_n``, and until lane K's
-``tx_wclk`` side has left it, ``tx_fclkK`` is held low, so DAC K sees no
-clock edge. ``rst_core_n`` alone keeps ``tx_fclkK`` running
+of ``rst_core_n`` falling. ``tx_fclkK`` stops within three ``tx_wclk``
+cycles of ``rst_wclkK_n`` falling and stays low until lane K's ``tx_wclk``
+side has left the reset, so DAC K sees no clock edge while the lane is in
+reset. ``rst_core_n`` alone keeps ``tx_fclkK`` running
 while the lane sends the idle code.
 
 Scan
@@ -243,10 +246,11 @@ sub-word skew in any case, and aligns the lanes as follows:
 
 With four lanes the largest gap is at least a quarter period (214 ps), so
 after the cut the lanes span at most 643 ps, 72 symbols, within the
-rotator's 95. The procedure is repeated after a slip and after a reset that
-reaches a lane (``rst_core_n`` or its ``rst_wclkK_n``), because the reset
-restarts the lane's buffer, which can then start on the other side of the
-edge.
+rotator's 95. The procedure is repeated after every reset that reaches a
+lane (``rst_core_n`` or its ``rst_wclkK_n``), because the reset restarts the
+lane's buffer, which can then start on the other side of the edge. A slip
+does not restart the buffer, so after a slip the lane is reset with
+``rst_wclkK_n`` and then aligned again.
 
 North-edge timing
 -----------------

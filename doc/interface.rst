@@ -14,7 +14,11 @@ error from the pipeline's stages and widens its range by one word, to i - 1
 (see "Bit error insertion"). Release 1.3 gives the 1.25 GHz grade the same
 ECO, so both grades have the same register map. Release 1.5 adds a choice of
 marker to the ECO1 tops of both grades, made in metal only (ECO2). Every
-item that ECO2 adds or changes is marked ECO2 (release 1.5).
+item that ECO2 adds or changes is marked ECO2 (release 1.5). Release 1.6
+makes a third functional ECO (ECO3) on the ECO1 lanes and the ECO2 tops of
+both grades. It changes when the lane's copies of ``POLY`` and its seed are
+taken and when an update loads against a run's first word, and every item
+that it changes is marked ECO3 (release 1.6).
 
 Top-level ports
 ---------------
@@ -116,7 +120,8 @@ Top-level ports
 
 The AXI4-Lite slave has no ``AxPROT`` and no ``AxCACHE`` inputs; the fabric's
 values are not used. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
-ECO1 (release 1.2) and ECO2 (release 1.5) add no top-level port.
+ECO1 (release 1.2), ECO2 (release 1.5) and ECO3 (release 1.6) add no
+top-level port, and ECO3 adds no lane port.
 
 Lane ports
 ----------
@@ -226,15 +231,17 @@ the AXI inputs and outputs are timed against it.
 
 Every reset port is active low. Its assertion acts within three cycles of the
 clock of each domain it resets, and its release is seen after three cycles of
-that clock (a two-flop synchronizer and one plain register, so that both
-edges of every functional reset are launched by the clock). The exception is
-the lanes' side of ``rst_core_n``, which passes through the top's
-synchronizer and one more flop first: a lane's output turns to the idle code
-within six ``tx_wclk`` cycles of ``rst_core_n`` falling. A reset must be
-held low for at least 16 cycles of each clock it is synchronized into, with
-all clocks running. The register file and the ``clk_core`` units that read it
-leave ``rst_core_n`` together, on the later of its ``clk_core`` and
-``clk_axi`` copies, and the lanes' ``rst_core_n`` input follows one
+that clock (a two-flop synchronizer and one plain register, so that both edges
+of every functional reset are launched by the clock). The exception is the
+lanes' side of ``rst_core_n``, which passes through the top's synchronizer and
+one more flop first: a lane's output turns to the idle code within six
+``tx_wclk`` cycles of ``rst_core_n`` falling. The pipeline's stages reset one
+after another, so the words that a lane sends after either of its resets
+falls, before the idle code or the stop of ``tx_fclkK``, are unspecified. A
+reset must be held low for at least 16 cycles of each clock it is synchronized
+into, with all clocks running. The register file and the ``clk_core`` units
+that read it leave ``rst_core_n`` together, on the later of its ``clk_core``
+and ``clk_axi`` copies, and the lanes' ``rst_core_n`` input follows one
 ``clk_core`` cycle after that, so a lane's shadow reload reads the reset
 fields.
 
@@ -262,27 +269,33 @@ fields.
      - pattern-store contents
 
 While the synchronized ``rst_axi_n`` or ``rst_core_n`` is asserted,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access that was
-accepted and has not completed when ``rst_core_n`` is asserted completes with
-SLVERR once ``rst_core_n`` has been released and synchronized, so that every
-accepted access gets exactly one response. A pattern-store write that such a
-reset interrupts leaves the addressed store word unspecified (it may hold the
-old word, the new word or a mix of the two); other store words are unchanged.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access whose
+address or data handshake has taken place, and whose response is not yet
+raised, when ``rst_core_n`` is asserted completes with SLVERR once
+``rst_core_n`` has been released and synchronized, so that every accepted
+access gets exactly one response. It changes nothing, unless it is a
+pattern-store write that the slave has already passed to the store, which
+leaves the addressed store word unspecified (it may hold the old word, the new
+word or a mix of the two). Other store words are unchanged. A response that is
+already raised stays as it is.
 An access that ``rst_axi_n`` interrupts gets no response, because the fabric
 on the same reset drops it too; a store access or command already passed to
 the ``clk_core`` logic still completes there.
 
-While lane K's ``rst_wclkK_n`` is asserted, and until its ``tx_wclk`` side has
-left reset, ``tx_fclkK`` is held low, so the DAC sees no edge during a lane
-reset. ``rst_core_n`` alone does not stop ``tx_fclkK``; the lane sends the idle
-code.
+``tx_fclkK`` stops within three ``tx_wclk`` cycles of ``rst_wclkK_n`` falling
+and is held low until lane K's ``tx_wclk`` side has left reset, so the DAC
+sees no edge while the lane is in reset. ``rst_core_n`` alone does not stop
+``tx_fclkK``; the lane sends the idle code.
 
-After the release of ``rst_core_n`` or of its own ``rst_wclk_n``, a lane loads
-its shadow registers once from its ``cfg_*`` inputs and sets ``cfg_ack`` equal
-to its synchronized ``cfg_update``. Only then does it raise ``sts_ready``. The
-register file treats a lane whose synchronized ``sts_ready`` is low as not
-ready, so the lane's active configuration never depends on how many updates
-were made before a reset.
+While its ``tx_wclk`` side is in reset, a lane holds ``cfg_ack`` equal to its
+synchronized ``cfg_update``. An update pending when the reset falls is
+therefore acknowledged without a load, and a lane held in reset shows no
+update pending and does not block ``JUMP``. After the release of
+``rst_core_n`` or of its own ``rst_wclk_n``, the lane loads its shadow
+registers once from its ``cfg_*`` inputs, and only then raises
+``sts_ready``. The register file treats a lane whose synchronized
+``sts_ready`` is low as not ready, so the lane's active configuration never
+depends on how many updates were made before a reset.
 
 ECO1 (release 1.2). While a lane's ``tx_wclk`` side is in reset, and at its
 release, the lane holds ``cfg_error_ack`` equal to its synchronized
@@ -426,6 +439,9 @@ Lane K's registers are at ``0x100 + 0x40*K``.
      - ECO1 (release 1.2). [0] error request bit; writing its complement
        requests one error. ECO2 (release 1.5), lane 0 only: [1] marker once
 
+Waiting for run is set by a reset of either side of the lane and cleared
+when the lane reads a word marked first. A stop does not set it.
+
 ECO1 (release 1.2). ``ERROR`` bit 0 reads back as last written. After an
 ``rst_axi_n`` that dropped the response of an ``ERROR`` write, software reads
 it to learn whether the write took effect. Error pending is set while the
@@ -477,7 +493,8 @@ A write that meets any condition in its row gets SLVERR and changes nothing.
      - lane K's update pending or not ready; jump busy; and, when lane K's
        source is PRBS, the lane's seed (``SEED0`` for lane 0, ``SEEDK``
        otherwise) is zero in the low N bits, or, for lanes 1 to 3, seeds are
-       not valid
+       not valid. In ECO3 (release 1.6) the same seed checks decide whether
+       an accepted update copies ``POLY`` and the seed (see below)
    * - ``ERROR`` (a write that changes the bit), ECO1 (release 1.2)
      - lane K not ready or lane K's error pending
 
@@ -496,15 +513,28 @@ an update or error pending. A write that changes bit 0 and is refused changes
 neither bit.
 
 Any accepted write of ``POLY``, ``SEED0`` or ``OFFSET1`` to ``OFFSET3``
-clears seeds valid, so seeds computed for another polynomial, start state or
-offset are never loaded. A jump sets seeds valid when it ends.
+clears seeds valid. Seeds valid is also clear while a jump is busy, and a jump
+sets it when it ends.
 
 The polynomial and the seed that lane K receives are copied into lane K's own
-registers when its ``UPDATE`` write is accepted. Its other fields can't change
-while its update is pending or while it is not ready. So every ``cfg_*`` input
-of a lane is stable from the update toggle until the lane has acknowledged it,
-and a later write of ``POLY``, ``SEED0`` or a jump never reaches a lane
-without an update.
+registers when a write that changes its ``UPDATE`` bit is accepted. Its other
+fields can't change while its update is pending or while it is not ready. So
+every ``cfg_*`` input of a lane is stable from the update toggle until the
+lane has acknowledged it, and a later write of ``POLY``, ``SEED0`` or a jump
+never reaches a lane without an update.
+
+ECO3 (release 1.6). An update copies ``POLY`` and lane K's seed only when they
+pass the seed checks that refuse a PRBS lane's update, which want the seed
+nonzero in the low N bits and, for lanes 1 to 3, seeds valid. This holds
+whatever lane K's source is. Otherwise lane K's copies keep what they hold,
+and the update loads the lane's other fields with them. The copies therefore
+hold a pair that passed the checks when it was taken, or their reset values
+(``POLY`` 0, seed 1). No lane runs PRBS from a seed that is zero over its
+polynomial or that was computed for another polynomial, start state or offset,
+also where a later ``LANE_CFG`` write selects PRBS without an update and a
+reset of the lane reloads its shadow registers. In releases up to 1.5 the
+copies are taken at every accepted update, and the checks apply only to a lane
+whose source is PRBS at that update.
 
 Outcomes where requests meet
 ----------------------------
@@ -515,30 +545,55 @@ Outcomes where requests meet
   registers (read). The slave handles one write at a time, so a start or an
   arm is never accepted while a store write is on its way to the SRAMs, and
   ``trigger_in`` can only act on a store that is settled.
-* Store read against a read of the staging registers. While a store access is
-  in flight, ``axi_arready`` stays low, so a read of ``STAGEn`` returns the
-  word before or after the whole access, never a mix.
+* Store read against a read of the staging registers. ``axi_arready`` falls
+  at the first ``clk_axi`` edge after a ``STORE_CMD`` write's address and data
+  are accepted, which is the edge at which the slave passes the command on,
+  and rises one ``clk_axi`` cycle before the write's response. A ``STAGEn``
+  read accepted at or before that edge is answered at the next ``clk_axi``
+  edge with the word from before the access. A later one waits for
+  ``axi_arready`` and gets the word after it. The store loads the staging
+  word whole at one ``clk_core`` edge at which no ``clk_axi`` register
+  samples, so a read of ``STAGEn`` returns the word before or after the whole
+  access, never a mix. For example, counted in ``clk_core`` edges, a store
+  read accepted at edge 725 is answered at 733, with ``axi_arready`` low from
+  727 to 731, and a ``STAGE0`` read accepted at 727 is answered at 729.
 * Read and write of one register at once. The AXI read and write channels are
   independent. When a read and a write of the same register are accepted in
   the same ``clk_axi`` cycle, the order is free: the read returns the value
   before or after the write.
 * Configuration update against a run. Fields reach the lane only through its
-  shadow registers. Polynomial, seed, source, constant level, Gray coding,
-  precoding, sweep, rotation, step and the one-word adjustment take effect at
-  the next word marked first. Inversion and the coefficients take effect at a
-  word boundary within one word after the shadow load, and every later word
-  uses them.
+  shadow registers. The update bit changes at the edge at which
+  ``axi_bvalid`` rises for the ``UPDATE`` write. Lane K's synchronizer takes
+  it at the first or second ``tx_wclk`` edge after that edge, and the shadow
+  registers load, and ``cfg_ack`` toggles, two ``tx_wclk`` edges later.
+  Polynomial, seed, source, constant level, Gray coding, precoding, sweep,
+  rotation, step and the one-word adjustment take effect at the next word
+  marked first. Within one word after the shadow load, inversion changes at a
+  boundary of the mapped words ``m``, ahead of the rotator, and the
+  coefficients at a boundary of the output words. Every later word uses
+  them.
+* Configuration update against the word marked first, ECO3 (release 1.6).
+  No update loads a lane's shadow registers at the ``tx_wclk`` edge at which
+  its elastic buffer reads a word marked first. A load that falls on that
+  edge, and its ``cfg_ack``, wait one ``tx_wclk`` edge, so a run takes every
+  first-word field, the one-word adjustment included, from one shadow load,
+  old or new. In releases up to 1.5 such a load, made while the adjustment
+  in the shadow registers is on, gives the run that adjustment and every
+  other first-word field from the new load.
 * Seed jump against an update. A jump is refused while any lane update is
   pending, and an update is refused while a jump is busy. The engine writes
   ``SEED1`` to ``SEED3`` together in the cycle it ends.
 * Start against trigger. ``trigger_in`` high at a ``clk_core`` edge starts a
   run only while armed; arming then clears. Start and arm are refused while a
   run is armed or active, so the two never meet.
-* Stop. Stop ends a run or clears an arm. It is always accepted. Words
-  already read from the SRAMs when the stop acts (at most three) are still
-  broadcast with ``run`` high; after them the broadcast words carry ``run``
-  low, and every lane emits the idle code from the first such word on. A stop
-  in the same cycle as a trigger wins.
+* Stop. Stop ends a run or clears an arm. It is always accepted. Running
+  (``STATUS`` bit 0) clears at the edge at which the stop acts. Words already
+  read from the SRAMs then (at most three) are still broadcast with ``run``
+  high, the last of them at the edge at which the stop's response rises.
+  After them the broadcast words carry ``run`` low, and every lane emits the
+  idle code from the first such word on. A start accepted after a stop is
+  carried out, and its ``w_0`` follows those words. A stop in the same cycle
+  as a trigger wins.
 
 The entries below are ECO1 (release 1.2). Word i is defined under "Bit error
 insertion".
@@ -626,8 +681,14 @@ broadcast word is zero with ``run`` and ``first`` low.
 
 ``marker_out`` is high for exactly one ``clk_core`` cycle each time the
 broadcast registers hold the word from ``LOOP_START``, including the first
-word of the run. The first word reaches the broadcast registers a fixed number
-of ``clk_core`` cycles after the start command or the trigger.
+word of the run.
+
+A ``RUN_CMD`` write acts in run control at the third ``clk_core`` edge after
+the edge at which its address and data are both accepted, which is three
+edges before its response, so an arm or a stop has acted when its response
+arrives. ``w_0`` reaches the broadcast registers, and ``marker_out`` rises
+for it, 7 ``clk_core`` edges after a start's acceptance, and 5 edges after
+the edge at which ``trigger_in`` is taken while armed.
 
 Marker
 ~~~~~~
@@ -736,11 +797,13 @@ FIR. Each output symbol ``y[n]`` of the rotator has amplitude
 Rotator outputs before ``w_0`` count as level 0 (amplitude -3). The DAC code
 of symbol ``n`` is ``z[n] + 64``, limited to 0 and 127.
 
-Idle. Words with ``run`` low enter the datapath as level 0 symbols, so the
-pre-cursor of a run's last symbol sees amplitude -3. Every output word whose
-input word has ``run`` low is the idle code, 64 in every symbol. After a
-reset of either side, the lane sends the idle code and shows waiting for run
-until it reads a word marked first.
+Idle. Words with ``run`` low enter the datapath as level 0 symbols, and the
+rotator and FIR equations hold through the word after the run. With ``w_L``
+the run's last word, the pre-cursor of the last symbol that the run sends is
+``m[96(L+1) - r_(L+1)]``, which is level 0 (amplitude -3) only when
+``r_(L+1)`` is 0. Every output word whose input word has ``run`` low is the
+idle code, 64 in every symbol. After a reset of either side, the lane sends
+the idle code until it reads a word marked first.
 
 Latency. The output register holds word ``i``'s codes 9 ``tx_wclk`` cycles
 after the elastic buffer's read register holds word ``i``, or 10 with the
@@ -756,8 +819,10 @@ reading that word; from then on it reads one word each cycle. Reads therefore
 trail writes by two or three words. The start distance is the synchronized
 write pointer minus the read pointer one cycle after the start; it is shown
 in ``LANE_STATUS`` and every later cycle is compared with it. A distance
-outside the start value plus or minus one sets the sticky slip bit, which a
-word marked first or a reset of either side clears.
+outside the start value plus or minus one sets the sticky slip bit. A word
+marked first clears it, but while the distance stays out of range it sets
+again at the next cycle. Only a reset of either side restarts the buffer and
+takes a new start distance.
 
 Because ``tx_wclk``'s phase is unknown, a lane whose ``tx_wclk`` edge falls
 just before a ``clk_core`` edge can start one word later than a lane whose

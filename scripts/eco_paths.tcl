@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] timing_load.tcl]
+lane_crossings
 
 # Worst setup and hold path through the ECO's cells: the patch's gates, which
 # carry the prefix, and its new registers, in the top and in every lane

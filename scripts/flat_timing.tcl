@@ -3,19 +3,7 @@ source [file join [file dirname [info script]] timing_load.tcl]
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 
-# LANE CROSSINGS
-# Each lane's elastic buffer and reset synchronizers take clk_core into the
-# lane's tx_wclk, whose phase is unknown. The lane's own constraints bound
-# these paths by one tx_wclk period without clock latency and leave hold
-# untimed. The top's constraints can't name them, because sign-off times a
-# lane by its view, so the flat netlist gets the lane's rule here.
-if {$::flat} {
-  foreach lane $::lanes {
-    set word [get_clocks tx_wclk[string index $lane end]]
-    set_max_delay -ignore_clock_latency [get_property $word period] -from [get_clocks clk_core] -to $word
-    set_false_path -hold -from [get_clocks clk_core] -to $word
-  }
-}
+lane_crossings
 
 # WORST SETUP AND HOLD
 proc worst {delay} {

@@ -50,6 +50,23 @@ ppg_lane_1g25_eco1,setup_slack_ns,0.028595
 ppg_lane_1g25_eco1,synth_cells,26770
 ppg_lane_1g25_eco1,timed_endpoints,24918
 ppg_lane_1g25_eco1,wire_length_um,185458
+ppg_lane_1g25_eco3,bench_symbols_per_wclk,96
+ppg_lane_1g25_eco3,bench_workload_end_ns,7012
+ppg_lane_1g25_eco3,bench_workload_start_ns,4612
+ppg_lane_1g25_eco3,cell_area_um2,4757.86
+ppg_lane_1g25_eco3,core_area_um2,7672.35
+ppg_lane_1g25_eco3,die_area_um2,7874.6
+ppg_lane_1g25_eco3,excepted_endpoints,3036
+ppg_lane_1g25_eco3,exceptions,18
+ppg_lane_1g25_eco3,hold_slack_ns,0.00977
+ppg_lane_1g25_eco3,max_delays_ns,10.8
+ppg_lane_1g25_eco3,multicycles,-1
+ppg_lane_1g25_eco3,period_ns,0.8
+ppg_lane_1g25_eco3,power_mw,16.6186
+ppg_lane_1g25_eco3,setup_slack_ns,0.028595
+ppg_lane_1g25_eco3,synth_cells,26765
+ppg_lane_1g25_eco3,timed_endpoints,24918
+ppg_lane_1g25_eco3,wire_length_um,185489
 ppg_lane_eco1,bench_symbols_per_wclk,96
 ppg_lane_eco1,bench_workload_end_ns,7401
 ppg_lane_eco1,bench_workload_start_ns,4831
@@ -67,6 +84,23 @@ ppg_lane_eco1,setup_slack_ns,0.022368
 ppg_lane_eco1,synth_cells,26748
 ppg_lane_eco1,timed_endpoints,24918
 ppg_lane_eco1,wire_length_um,197240
+ppg_lane_eco3,bench_symbols_per_wclk,96
+ppg_lane_eco3,bench_workload_end_ns,7511
+ppg_lane_eco3,bench_workload_start_ns,4940
+ppg_lane_eco3,cell_area_um2,4760.06
+ppg_lane_eco3,core_area_um2,7672.35
+ppg_lane_eco3,die_area_um2,7874.6
+ppg_lane_eco3,excepted_endpoints,3036
+ppg_lane_eco3,exceptions,18
+ppg_lane_eco3,hold_slack_ns,0.008905
+ppg_lane_eco3,max_delays_ns,10.857
+ppg_lane_eco3,multicycles,-1
+ppg_lane_eco3,period_ns,0.857
+ppg_lane_eco3,power_mw,15.7363
+ppg_lane_eco3,setup_slack_ns,0.022401
+ppg_lane_eco3,synth_cells,26708
+ppg_lane_eco3,timed_endpoints,24918
+ppg_lane_eco3,wire_length_um,197280
 ppg_top,bench_symbols_per_wclk,96
 ppg_top,bench_workload_end_ns,7374
 ppg_top,bench_workload_start_ns,4803
@@ -135,6 +169,23 @@ ppg_top_1g25_eco2,setup_slack_ns,0.004863
 ppg_top_1g25_eco2,synth_cells,13307
 ppg_top_1g25_eco2,timed_endpoints,25636
 ppg_top_1g25_eco2,wire_length_um,363199
+ppg_top_1g25_eco3,bench_symbols_per_wclk,96
+ppg_top_1g25_eco3,bench_workload_end_ns,7012
+ppg_top_1g25_eco3,bench_workload_start_ns,4612
+ppg_top_1g25_eco3,cell_area_um2,3487.07
+ppg_top_1g25_eco3,core_area_um2,66008.9
+ppg_top_1g25_eco3,die_area_um2,66008.9
+ppg_top_1g25_eco3,excepted_endpoints,6792
+ppg_top_1g25_eco3,exceptions,20
+ppg_top_1g25_eco3,hold_slack_ns,0.009441
+ppg_top_1g25_eco3,max_delays_ns,12.4
+ppg_top_1g25_eco3,multicycles,-1
+ppg_top_1g25_eco3,period_ns,0.8
+ppg_top_1g25_eco3,power_mw,180.764
+ppg_top_1g25_eco3,setup_slack_ns,0.00479
+ppg_top_1g25_eco3,synth_cells,13370
+ppg_top_1g25_eco3,timed_endpoints,25636
+ppg_top_1g25_eco3,wire_length_um,363462
 ppg_top_eco1,bench_symbols_per_wclk,96
 ppg_top_eco1,bench_workload_end_ns,7401
 ppg_top_eco1,bench_workload_start_ns,4831
@@ -169,3 +220,20 @@ ppg_top_eco2,setup_slack_ns,0.017127
 ppg_top_eco2,synth_cells,13197
 ppg_top_eco2,timed_endpoints,25636
 ppg_top_eco2,wire_length_um,391934
+ppg_top_eco3,bench_symbols_per_wclk,96
+ppg_top_eco3,bench_workload_end_ns,7511
+ppg_top_eco3,bench_workload_start_ns,4940
+ppg_top_eco3,cell_area_um2,3524.22
+ppg_top_eco3,core_area_um2,66008.9
+ppg_top_eco3,die_area_um2,66008.9
+ppg_top_eco3,excepted_endpoints,6792
+ppg_top_eco3,exceptions,20
+ppg_top_eco3,hold_slack_ns,0.008594
+ppg_top_eco3,max_delays_ns,12.571
+ppg_top_eco3,multicycles,-1
+ppg_top_eco3,period_ns,0.857
+ppg_top_eco3,power_mw,169.683
+ppg_top_eco3,setup_slack_ns,0.017233
+ppg_top_eco3,synth_cells,13251
+ppg_top_eco3,timed_endpoints,25636
+ppg_top_eco3,wire_length_um,392133

@@ -33,11 +33,12 @@ model = ["tb/fakeram_256x64.sv"]
 module = "ppg_clocks"
 reason = "its blocking divider gives clk_axi's edge its place in simulation; a mutant copy read through synthesis would clock clk_axi one step late"
 
-# In the netlists the divider is a plain flop too. Every cell of the logic on clk_core and clk_axi takes
-# 5 ps, and the divider, the clock mux and the clock tree none, so that clk_axi rises before any
-# register of the common edge changes, as the timed layout has it. Paths stay far inside a period.
+# In the netlists the divider is a plain flop too. Every register of the logic on clk_core and clk_axi
+# (the synthesized registers, named with "$_", and the spare flops) takes 5 ps, and the divider, the
+# clock mux and the clock tree none, so that clk_axi rises before any register of the common edge
+# changes, as the timed layout has it.
 [sim]
-delay_ps = { "u_axi.*" = 5, "u_axi_reset.*" = 5, "u_axi_core_reset.*" = 5, "u_core_reset.*" = 5, "u_regs.*" = 5, "u_jump.*" = 5, "u_store.*" = 5, "u_run.*" = 5, "u_bcast*" = 5, "spare_g*" = 5, "lane_reset_n*" = 5 }
+delay_ps = { "u_axi.*$_*" = 5, "u_axi_reset.*$_*" = 5, "u_axi_core_reset.*$_*" = 5, "u_core_reset.*$_*" = 5, "u_regs.*$_*" = 5, "u_jump.*$_*" = 5, "u_store.*$_*" = 5, "u_run.*$_*" = 5, "u_bcast*$_*" = 5, "spare_g*_flop*" = 5, "lane_reset_n*" = 5 }
 
 # PORT BUDGETS
 [[timing.port]]

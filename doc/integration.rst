@@ -468,6 +468,51 @@ the clean-session check passed 30 of 30 at each ECO2 top, and every path
 through the new logic had positive slack (run record "Release 1.5: ECO2
 signed off at both grades").
 
+ECO3 levels
+~~~~~~~~~~~
+
+ECO3 mends three faults of the RTL as a functional ECO at both grades. The
+lanes ``ppg_lane_eco3`` and ``ppg_lane_1g25_eco3`` are made from the ECO1
+lanes, and the tops ``ppg_top_eco3`` and ``ppg_top_1g25_eco3`` from the
+ECO2 tops with the ECO3 lanes. No port, pin, pin order or outline changes,
+so the ECO3 levels take the places of the ECO1 lanes and ECO2 tops without
+a change to the chip's wiring. ``make ECO=eco3 handoff`` and ``make
+GRADE=1g25 ECO=eco3 handoff`` deliver both levels' views in
+``build/eco3/handoff`` and ``build/1g25/eco3/handoff`` and keep the window
+reports and pin order in ``handoff/eco3/`` and ``handoff/1g25/eco3/``. In
+the release 1.6 run each passed its check of the delivered files, 60 of 60,
+and the window reports and pin order came out as the ECO1 levels' (run
+record "Release 1.6: ECO3 at both grades").
+
+What software and system models see:
+
+* An ``UPDATE`` copies ``POLY`` and the lane's seed only when they pass the
+  seed checks of a PRBS lane's update, whatever the lane's source. Otherwise
+  the lane keeps its earlier copies (*Bintulu-PPG interface*, "Refused
+  writes").
+* An update's shadow load, and its ``cfg_ack``, wait one ``tx_wclk`` cycle
+  when they fall on the edge at which the lane reads a word marked first, so
+  a run never mixes old and new first-word settings (*Bintulu-PPG
+  interface*, "Outcomes where requests meet").
+* The ECO3 RTL gives the chip's cycle in simulation on every ``clk_core`` to
+  ``clk_axi`` transfer: a ``STORE_CMD`` write is answered 8 ``clk_core``
+  edges after its address and data are accepted. The RTL of the earlier
+  levels answers it after 6 edges in simulation, while their chips answer
+  after 8. Firmware and system simulations should use the ECO3 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Kept by
+   * - A lane runs PRBS from copies that its update would refuse
+     - every top but the ECO3 tops (``ppg_top``, ECO1, ECO2, both grades)
+   * - An update split a run between old and new first-word settings
+     - every lane but the ECO3 lanes (``ppg_lane``, ECO1, both grades)
+   * - RTL simulation takes ``clk_core`` to ``clk_axi`` transfers one
+       ``clk_axi`` cycle early (simulation only)
+     - the RTL of every level but ECO3
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -5,6 +5,22 @@ These notes hold the full text of every release of Bintulu-PPG, the
 figures of the present base at both speed grades, the project's own checks,
 the spare cells and the ECO levels. The README gives a summary of each.
 
+Release 1.6
+-----------
+
+Release 1.6 adds ECO3 (see "ECO3: three RTL faults mended") at both grades:
+the lanes ``ppg_lane_eco3`` and ``ppg_lane_1g25_eco3`` made from the ECO1
+lanes, and the tops ``ppg_top_eco3`` and ``ppg_top_1g25_eco3`` from the
+ECO2 tops. The released, ECO1 and ECO2 levels are unchanged, and every one
+of them keeps the three faults. Sign-off gave SIGNOFF PASS at the four
+new levels with their first rows in ``runs/signoff.csv`` (28 checks at the
+lanes, 30 at the tops), ``frozen`` and the ECO goals passing, and then
+their release bars (29 and 31). Every own check passed at the ECO3 levels
+of both grades and failed on its bad input, 16 of 16 at each grade, among
+them the three new tests on the ECO2 RTL. Both ECO3 hand-offs passed their
+check. The run record "Release 1.6: ECO3
+at both grades" gives every figure and what was not run.
+
 Release 1.5
 -----------
 
@@ -409,6 +425,63 @@ hand-offs passed their check (30 of 30 each). Run record "Release 1.5:
 ECO2 signed off at both grades". CI checks lock and design of both ECO2
 configurations and runs the 1.1667 GHz ECO2 bench.
 
+ECO3: three RTL faults mended
+-----------------------------
+
+ECO3 mends three faults of the RTL that the released, ECO1 and ECO2 levels
+of both grades keep. ``eco/eco3/`` holds the RTL and test patches, applied
+on top of ECO1's and ECO2's, and ``make ECO=eco3 ppg_lane ppg_top`` (with
+``GRADE=1g25`` for the other grade) makes the lane from the ECO1 lane and
+the top from the ECO2 top, as ECO1 was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Levels that keep it
+     - Mend
+   * - An ``UPDATE`` of a lane whose source was not PRBS copied ``POLY`` and
+       a seed that a PRBS update would refuse, and a later ``LANE_CFG`` write
+       and a lane reset ran PRBS from it (stuck at zero, or a seed jumped for
+       another polynomial)
+     - every top before ECO3: ``ppg_top``, ``ppg_top_eco1``,
+       ``ppg_top_eco2`` and their 1.25 GHz twins
+     - the copies take ``POLY`` and the seed only where they pass the seed
+       checks (*Bintulu-PPG interface*, "Refused writes")
+   * - An update whose shadow load fell on the edge at which the lane's
+       buffer read a word marked first split the run: the old one-word
+       adjustment with every other first-word field new
+     - every lane before ECO3: ``ppg_lane``, ``ppg_lane_eco1`` and their
+       1.25 GHz twins
+     - no shadow load and no acknowledge at that edge (*Bintulu-PPG
+       interface*, "Outcomes where requests meet")
+   * - In RTL simulation ``clk_axi`` rose after ``clk_core``'s registers had
+       updated, so a ``STORE_CMD`` write was answered after 6 ``clk_core``
+       edges where the chip answers after 8
+     - the RTL of every level before ECO3 (simulation only; the netlists
+       and layouts are as timed)
+     - the divider assigned at once, so that ``clk_axi`` rises in the same
+       simulation step as ``clk_core``
+
+The patch script finds each change by the solver where random bits don't
+reach it, and drives one released net again where that mends many register
+inputs: the lane's synchronized update toggle, and each lane's copy enable in
+the register file. At 1.1667 GHz the lane takes 8 gates and
+the top 28, in place of four released gates; at 1.25 GHz 4 and 41. Sign-off's
+setup slack is +22.4 and +28.6 ps at the lanes, as at the ECO1 lanes, and
++17.2 and +4.8 ps at the tops (+17.1 and +4.9 ps at the ECO2 tops), with at
+least +8.6 ps of hold. Timed flat, the worst setup through the new cells is
++85.7 ps at 1.1667 GHz and +112.4 ps at 1.25 GHz.
+
+The bench has three new tests, ``seed_guard``, ``first_update`` and
+``divided_clock``, in the run ``test=errors,markers,seed_guard,first_update,divided_clock``.
+Each fails on the ECO2 RTL (``make ECO=eco3 check-bench-bad``) and passes
+on the ECO3 RTL. Sign-off's mutants leave ``ppg_clocks`` alone, since a copy
+read through synthesis turns the divider back into a plain flop, and its
+netlist simulation gives the registers of the ``clk_core`` and ``clk_axi``
+logic 5 ps so that ``clk_axi`` rises before them, as the timed layout has
+it (``signoff/ppg_top_eco3.toml``).
+
 All releases
 ------------
 
@@ -507,3 +580,13 @@ All releases
        ``ppg_top_1g25_eco2`` passed, so with release 1.4.1's five every
        level has passed its bar. Both ECO2 hand-offs passed their check.
        Run record "Release 1.5: ECO2 signed off at both grades".
+   * - 1.6
+     - f826355
+     - ECO3, three RTL faults mended: the seed copies, the first word's
+       settings and the divided clock in simulation. The lanes made from the
+       ECO1 lanes (8 and 4 gates) and the tops from the ECO2 tops (28 and 41
+       gates) of both grades gave SIGNOFF PASS with their first rows, then
+       their release bars. Every own check passed and failed on its bad
+       input at both grades, and both ECO3 hand-offs passed their check.
+       The earlier levels were rebuilt byte for byte and keep the faults.
+       Run record "Release 1.6: ECO3 at both grades".

@@ -539,3 +539,39 @@ the cell area in um2.
      - 0
      - 0
      - 3,483
+   * - Release 1.6, 1.1667 GHz grade (23)
+     - lane ECO3
+     - functional ECO on the ECO1 lane, whole sign-off PASS, release bar PASS
+     - +22.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,760
+   * - Release 1.6, 1.1667 GHz grade (23)
+     - top ECO3
+     - functional ECO on the ECO2 top, whole sign-off PASS, release bar PASS
+     - +17.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,524
+   * - Release 1.6, 1.25 GHz grade (23)
+     - lane ECO3
+     - functional ECO on the ECO1 lane, whole sign-off PASS, release bar PASS
+     - +28.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 4,758
+   * - Release 1.6, 1.25 GHz grade (23)
+     - top ECO3
+     - functional ECO on the ECO2 top, whole sign-off PASS, release bar PASS
+     - +4.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,487

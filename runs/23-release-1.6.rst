@@ -12,8 +12,10 @@ folder under ``/var/cache``, started empty, on 15 cores, with 8 threads a
 layout run. The released, ECO1 and ECO2 levels of both grades were built
 first from the committed files. Their final DEFs and netlists came out
 equal byte for byte to the hashes of the run records "Release 1.4.1" and
-"Release 1.5" (``sha256sum -c``, 20 files); their GDS files differ only in
-the stream's date stamp. Sign-off was run at the four new levels only.
+"Release 1.5" (``sha256sum -c``, 20 files, at 8 threads). The GDS files
+carry the stream's date, so the two ECO2 GDS hashes of "Release 1.5" differ
+and were not compared further. Sign-off was run at the four new levels
+only.
 
 The faults
 ----------
@@ -230,6 +232,8 @@ Not run, or still open
   off again; their rows in ``runs/signoff.csv`` are release 1.5's. The first
   build of the 1.1667 GHz ECO1 top ran beside a second make that wrote the
   same files, and came out wrong; it was built again alone and then matched.
+  A make with ``THREADS=4`` on its command line also rebuilt the earlier
+  levels at 4 threads; they were built again at 8 before the comparison.
 * The part of ``divided_clock`` that times ``RUN_CMD`` responses passes on
   the ECO2 RTL as well, so it checks the figure but can't tell the RTLs
   apart.
